@@ -64,19 +64,26 @@ slice-route: slice-grt
 	$(SLICE_FLOW) route
 
 # What the routed database still misses at sign-off is repaired on it by a
-# scripted ECO, once after each route; the flow's last stages then start
-# from the repaired database.
+# scripted ECO in two rounds after each route: the first judges the
+# untouched nets on their global routes, the second on their extracted
+# parasitics. The flow's last stages then start from the repaired database.
 define ROUTED_ECO
 $(1)/5_4_eco.odb: $(1)/5_2_route.odb scripts/eco.tcl
-	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(1)/5_4_eco.odb $(1)/5_route.odb
-	cp $(1)/5_4_eco.sdc $(1)/5_route.sdc
+	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_FROM=5_3_fillcell.odb ECO_TO=5_4_eco ECO_PARASITICS=global_route
+$(1)/5_5_eco.odb: $(1)/5_4_eco.odb scripts/eco_extract.tcl
+	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
+	  ECO_FROM=5_4_eco.odb ECO_TO=5_5_eco
+	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	  ECO_FROM=5_4_eco.odb ECO_TO=5_5_eco ECO_PARASITICS=extracted
+	cp $(1)/5_5_eco.odb $(1)/5_route.odb
+	cp $(1)/5_5_eco.sdc $(1)/5_route.sdc
 endef
 $(eval $(call ROUTED_ECO,$(SLICE_RESULTS),$(SLICE_FLOW)))
 $(eval $(call ROUTED_ECO,$(ENGINE_RESULTS),$(ENGINE_FLOW)))
 
 slice-eco: slice-route
-	$(MAKE) --no-print-directory $(SLICE_RESULTS)/5_4_eco.odb
+	$(MAKE) --no-print-directory $(SLICE_RESULTS)/5_5_eco.odb
 
 # The files that signoff and the engine read are copied out of the flow's
 # folder, each only when its content changed.
@@ -145,7 +152,7 @@ engine-route: engine-grt
 # The engine's final stage starts from its route for now; 'make engine-eco'
 # runs the routed ECO on it by hand.
 engine-eco: engine-route
-	$(MAKE) --no-print-directory $(ENGINE_RESULTS)/5_4_eco.odb
+	$(MAKE) --no-print-directory $(ENGINE_RESULTS)/5_5_eco.odb
 
 ENGINE_FINAL := $(OQE_BUILD)/oqe_engine/final
 engine-final: engine-route

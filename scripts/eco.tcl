@@ -1,10 +1,21 @@
 # ROUTED ECO
 # Repairs what the routed database still misses at sign-off: slew with a
 # margin, then setup and hold, with the wires of the changed nets routed
-# again. Parasitics of untouched nets come from the global routes.
+# again. ECO_FROM names the database read and ECO_TO the stage written.
+# ECO_PARASITICS chooses where the untouched nets' parasitics come from:
+#   global_route  the global routes (the first round, on the router's output)
+#   extracted     the SPEF that scripts/eco_extract.tcl wrote from the
+#                 routed wires, read for each corner (the rounds after)
+# Nets that the repair changes are estimated from their global routes in
+# the first round and from placement in the rounds after.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(ECO_FROM) 5_route.sdc
 set block [ord::get_db_block]
+set eco_to $::env(ECO_TO)
+set eco_parasitics $::env(ECO_PARASITICS)
+if { $eco_parasitics ni {global_route extracted} } {
+  error "eco: ECO_PARASITICS must be global_route or extracted, not '$eco_parasitics'"
+}
 
 proc oqe_net_pins { block } {
   set pins [dict create]
@@ -30,7 +41,23 @@ proc oqe_locations { block } {
 remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
-estimate_parasitics -global_routing
+if { $eco_parasitics == "global_route" } {
+  estimate_parasitics -global_routing
+} else {
+  # The first round's incremental routes leave some nets' guides short of
+  # a pin (RSZ-0074 on estimate), so changed nets are estimated from
+  # placement here.
+  estimate_parasitics -placement
+  # scripts/eco_extract.tcl wrote the SPEF in a session of its own.
+  set spef $::env(RESULTS_DIR)/${eco_to}_before.spef
+  foreach corner [sta::scenes] {
+    read_spef -name $corner -corner $corner $spef
+  }
+  puts "eco: extracted parasitics read for corners [sta::scenes]"
+}
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -min
+report_worst_slack -max
 set pins_before [oqe_net_pins $block]
 set places_before [oqe_locations $block]
 repair_design -slew_margin 10 -cap_margin 10
@@ -119,12 +146,12 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$arguments
+detailed_route -output_drc $::env(REPORTS_DIR)/${eco_to}_drc.rpt -verbose 1 {*}$arguments
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 if { ![design_is_routed] } {
   error "eco: the design has unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/$eco_to.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$eco_to.sdc
