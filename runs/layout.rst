@@ -70,6 +70,35 @@ Slice
   run again with the pending list in place.
 
 
+``slice-final-3``
+  ``slice-final-2`` through a second routed ECO round (``5_5_eco``, commit
+  ``0eee788``) that reads extracted parasitics: ``scripts/eco_extract.tcl``
+  extracts the routed database with OpenRCX and the platform's via
+  resistances in a session of its own, and ``scripts/eco.tcl`` reads that
+  SPEF for both corners and repairs slew (10% margin), setup and hold
+  (10 ps). On the extracted parasitics it saw the 33 slew pins of
+  ``signoff-slice-2`` (worst 340.9 ps against 320) and a hold slack of
+  +1.42 ps, 2.3 ps more than sign-off's -0.9 ps. It inserted 5 buffers on 5
+  slew nets and 31 hold buffers on 40 endpoints, and with the cells within
+  2 um routed 5,177 nets again: 6,031 violations after the first pass, 0
+  after the fifth, 44 minutes at 6 threads. A first attempt that extracted in
+  the ECO's own session stopped with 321,177 router violations at 60% of the
+  first pass: extraction rewrites the wires in memory, hence the separate
+  session. 23,663 cells, 22.4% SLVT, 59.7% utilization. The LEF is unchanged;
+  the timing views and the GDS were written again. Signoff run
+  ``signoff-slice-4``: every check of both groups that had failed passes
+  (setup +18.7 ps at SS, shift +784 ps; hold +7.0 ps at FF; no pin over the
+  slew limit), and the run failed only because the two pending rows had
+  nothing left under them, so they were removed. Clock latency 229 ps, skew
+  46.5 ps, port skew 23.9 ps, clock slew 28.8 ps; IR drop 0.48% (3.0 mV);
+  power 10.68 mW at SS, 4.84 mW in the SRAMs; DRC (36 of 180 windows drawn),
+  LVS by pin tracing, routing, gatesim 24 of 24, equivalence, RTL proof,
+  coverage 100%/100%, mutants 29 of 30 and 18 of 20 pass. ``signoff-slice-5``
+  is the same layout run again without the pending rows (with ``--record``,
+  which wrote ``runs/signoff.csv``): **SIGNOFF PASS**, 27 checks passed, the
+  figures as in ``signoff-slice-4``.
+
+
 Engine
 ------
 

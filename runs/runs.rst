@@ -19,6 +19,7 @@ run                          level  stage        WNS (ps)  TNS (ps) hold    over
 ``slice-final-0``            slice  routed       +16.5     0        +1.8    none       1       83.214 x 196.56        22,946
 ``slice-final-1``            slice  routed       -11.2     -11.3    +1.7    none       0       83.214 x 196.56        23,594
 ``slice-final-2``            slice  routed, ECO  +19.3     0        -0.9    none       0       83.214 x 196.56        23,619
+``slice-final-3``            slice  routed, ECO2 +18.7     0        +7.0    none       0       83.214 x 196.56        23,663
 ``engine-final-1``           engine global route +0.5      0        not run none       not run 196.452 x 401.76       18,767
 ============================ ====== ============ ========= ======== ======= ========== ======= ====================== ======
 
