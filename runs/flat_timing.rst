@@ -146,6 +146,91 @@ clocked ahead of the flops that drive them: at SS the query SRAMs arrive 16 to
 17 ps after their drivers' mean and the resolve SRAMs 5 to 10 ps before it, at
 FF all of them 18 to 36 ps before it, against the planned 50 ps.
 
+Global-route data: ``flat-grt-1`` and ``flat-grt-2``
+----------------------------------------------------
+
+Before the engine was detail-routed, ``make flat-export`` (``scripts/
+flat_export.tcl``) wrote the engine's netlist and a placement-estimated SPEF
+from ``5_1_grt.odb`` of ``engine-final-1`` (flow of commit ``a12c184``), and
+the sessions read them with the routed slice of ``slice-final-3``
+(``6_final.v`` and the flow's ``6_final.spef``)::
+
+  make flat-export
+  make -j6 flat-timing clock-insertion FLAT_BUILD=build/flat_grt \
+    FLAT_ENGINE_NETLIST=build/flat_export/oqe_engine.v FLAT_ENGINE_SPEF=build/flat_export/oqe_engine.spef
+
+``flat-grt-1`` estimated the engine's clock wires with the platform's figure
+(51 ohm/um); ``flat-grt-2`` (the script as committed) on M5 (19 ohm/um), as
+the flow's tree was built. The engine's side is an estimate in both; the
+slice's is extracted. Times in ps:
+
+=========== ============== ============= ============== ============
+session     setup WNS/TNS  hold WNS/TNS  setup WNS/TNS  hold WNS/TNS
+            ``flat-grt-1``               ``flat-grt-2``
+=========== ============== ============= ============== ============
+func SS     -182.3/-6,288  -1.3/-1.3     -181.2/-548    +8.6/0
+func FF     +92.8/0        -92.3/-24,958 +95.4/0        -5.6/-59.9
+shift SS    +779.0/0       -1.3/-1.3     +778.9/0       +8.6/0
+shift FF    +859.8/0       -92.3/-24,945 +859.7/0       -5.6/-59.9
+=========== ============== ============= ============== ============
+
+Clock insertion over every flop and SRAM clock pin of both levels (midway
+between the early and late derated arrivals):
+
+============= ========================== ==========================
+              ``flat-grt-1``             ``flat-grt-2``
+============= ========================== ==========================
+core_clk SS   457 to 669, skew 212: FAIL 434 to 566, skew 132: FAIL
+ring_clk SS   363 to 433, skew 70        380 to 398, skew 18
+core_clk FF   297 to 497, skew 200: FAIL 272 to 369, skew 97
+ring_clk FF   213 to 303, skew 90        218 to 262, skew 44
+============= ========================== ==========================
+
+What they show:
+
+- The clock estimate decides the result. With the platform's clock wire
+  figure the spine's long trunks make its query front end (651 to 665 ps) and
+  window (up to 669 ps) late, and 581 sinks are over the 595 ps limit. On M5
+  every sink is within the limit, but at SS the core clock's sinks still
+  spread 132 ps: the spine's window flops from 475 to 566 ps, the south
+  slices' flops 487 to 493 ps on average and the north slices' 511 to 514 ps,
+  and the SRAMs 442 to 469 ps. The routed engine's extraction decides which
+  applies.
+- The worst setup paths of the functional mode are scan paths: ``scan_in[1]``
+  and ``scan_in[5]`` into the first flop of a slice chain (-181 ps), through
+  about 520 ps of the slice's hold buffers. The engine's functional SDC gives
+  the scan inputs a 425 ps budget, and the capture flop sits behind a clock
+  gate that the slice's own budget counts from its mean arrival. In ``func``
+  the chains are held by ``scan_enable`` at 0, so these are not functional
+  paths, but the engine's constraints time them.
+- The hold misses at FF are spine crossbar registers into the slices' merge
+  skid registers (``u_spine/u_xbar/sink_data[*]`` to
+  ``u_query_surface/u_merge/skid_update[*]``), -5.6 ps on ``flat-grt-2``.
+
+The slice interfaces of ``flat-grt-2`` (``make flat-budgets``)::
+
+  interface   dir clock    |     max  budget  margin worst         setup |     min  budget  margin worst          hold
+  depth       inp core_clk |   489.4   440.0   -49.4 u_slice_sw     17.4 |   -19.8   -20.0     0.2 u_slice_ne     19.4
+  depth       out core_clk |   234.3   400.0   165.7 u_slice_nw    439.6 |    32.5   -60.0    92.5 u_slice_se    109.1
+  query       inp core_clk |   463.7   400.0   -63.7 u_slice_nw     45.1 |    65.2   -20.0    85.2 u_slice_sw    114.7
+  count       out core_clk |   246.7   360.0   113.3 u_slice_ne    417.8 |   -37.6   -60.0    22.4 u_slice_se     20.0
+  xbar        inp core_clk |   430.8   280.0  -150.8 u_slice_sw      4.1 |   -11.7    10.0   -21.7 u_slice_ne     -5.6
+  xbar        out core_clk |   306.7   240.0   -66.7 u_slice_se    377.0 |   -11.5   -30.0    18.5 u_slice_sw     26.6
+  xbar_ready  out core_clk |   583.8   700.0   116.2 u_slice_se    129.6 |    79.2   -30.0   109.2 u_slice_ne     85.2
+  pass        inp core_clk |   381.4   290.0   -91.4 u_slice_nw    296.7 |    48.0    10.0    38.0 u_slice_sw     67.6
+  pass        out core_clk |   135.0   250.0   115.0 u_slice_sw    617.2 |   -13.4   -30.0    16.6 u_slice_sw     20.0
+  ring        inp ring_clk |   412.0  1600.0  1188.0 u_slice_se   3102.6 |     4.9   -10.0    14.9 u_slice_se     31.3
+  ring        out ring_clk |   610.2  1600.0   989.8 u_slice_ne   3102.6 |    19.4   -50.0    69.4 u_slice_se     76.1
+  reset       inp core_clk |   401.6   420.0    18.4 u_slice_ne    261.4 |    85.3   -20.0   105.3 u_slice_se    133.3
+  scan        inp core_clk |   612.1   425.0  -187.1 u_slice_nw   -181.2 |    12.9   -50.0    62.9 u_slice_se     57.2
+  scan        inp ring_clk |   630.0   425.0  -205.0 u_slice_nw   -181.2 |    -4.0   -50.0    46.0 u_slice_se     57.2
+  scan        out core_clk |   617.1   375.0  -242.1 u_slice_nw     51.8 |    17.3   -50.0    67.3 u_slice_se     63.4
+  scan        out ring_clk |   574.9   375.0  -199.9 u_slice_ne     51.8 |    45.4   -50.0    95.4 u_slice_se     63.4
+
+These are not the revision's figures: the specification revises the slice's
+constraints from the first routed flat timing with extracted parasitics on
+both levels.
+
 Checks seen to fail
 -------------------
 
@@ -211,5 +296,5 @@ Notes
   leaf pins that the port drives inside the slice, outputs at the pin that
   drives the port, so the few ps of wire between the port and that pin are
   counted on the slice's side.
-- Not run: any routed data, and the SPEF of the flow's extraction, whose name
-  map differs from the estimated files used here.
+- ``flat-grt-1`` and ``flat-grt-2`` read the flow's extracted slice SPEF
+  (``6_final.spef``) with its name map: every loaded driver had parasitics.

@@ -64,3 +64,23 @@ flat-budgets:
 	done
 	@awk -F '\t' -f $(CURDIR)/scripts/flat_budgets.awk $(FLAT_BUILD)/$(FLAT_BUDGET_MODE)_SS/boundary.tsv \
 	  $(FLAT_BUILD)/$(FLAT_BUDGET_MODE)_FF/boundary.tsv | tee $(FLAT_BUILD)/budgets_$(FLAT_BUDGET_MODE).txt
+
+# FLAT TIMING BEFORE DETAILED ROUTING
+# 'make flat-export' writes the engine's netlist and placement-estimated SPEF
+# from its global-route database; then, for example,
+#   make -j6 flat-timing clock-insertion FLAT_BUILD=build/flat_grt \
+#     FLAT_ENGINE_NETLIST=build/flat_export/oqe_engine.v FLAT_ENGINE_SPEF=build/flat_export/oqe_engine.spef
+FLAT_EXPORT_DB ?= $(OQE_BUILD)/flow/oqe_engine/results/asap7/oqe_engine/base/5_1_grt.odb
+FLAT_EXPORT_SDC ?= $(basename $(FLAT_EXPORT_DB)).sdc
+FLAT_EXPORT_OUT ?= $(OQE_BUILD)/flat_export
+FLAT_SLICE_LIB ?= $(OQE_BUILD)/oqe_slice/views/oqe_slice_SS.lib
+OPENROAD ?= openroad
+
+.PHONY: flat-export
+flat-export:
+	mkdir -p $(FLAT_EXPORT_OUT)
+	FLOW_HOME=$(FLOW_HOME) FLAT_EXPORT_DB=$(abspath $(FLAT_EXPORT_DB)) FLAT_EXPORT_SDC=$(abspath $(FLAT_EXPORT_SDC)) \
+	  FLAT_EXPORT_OUT=$(abspath $(FLAT_EXPORT_OUT)) FLAT_SLICE_LIB=$(abspath $(FLAT_SLICE_LIB)) \
+	  $(OPENROAD) -no_splash -exit $(CURDIR)/scripts/flat_export.tcl > $(FLAT_EXPORT_OUT).log 2>&1 || \
+	  { tail -5 $(FLAT_EXPORT_OUT).log; exit 1; }
+	tail -1 $(FLAT_EXPORT_OUT).log
