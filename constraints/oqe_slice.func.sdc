@@ -17,15 +17,19 @@ set_case_analysis 0 [get_ports test_mode]
 # PORT BUDGETS
 # One set for the four placed contexts: each -max is the longest context with
 # the spine's clock late, each -min the shortest with it early, both counted
-# from the slice's mean clock arrival.
+# from the slice's mean clock arrival. Revised once from the first routed
+# flat timing (run flat-routed-1): where a context asked more than the first
+# estimate, the budget takes the worst context's figure, maxima rounded up
+# and minima down to 5 ps; elsewhere the first estimate stands. The table of
+# both sets is in the constraints document, section "Budget table".
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # Depth, from the spine's north register: longest to the south pair
 set depth_inputs [get_ports {depth_valid depth_clear depth_index[*] depth_tiles[*]}]
-set_input_delay {*}$core -max 440 $depth_inputs
-set_input_delay {*}$core -min -20 $depth_inputs
+set_input_delay {*}$core -max 475 $depth_inputs
+set_input_delay {*}$core -min -25 $depth_inputs
 set_output_delay {*}$core -max 400 [get_ports depth_written]
 set_output_delay {*}$core -min -60 [get_ports depth_written]
 
@@ -33,7 +37,7 @@ set_output_delay {*}$core -min -60 [get_ports depth_written]
 set query_inputs [get_ports {query_valid query_tag[*] query_x0[*] query_y0[*] query_x1[*] query_y1[*]
   query_depth[*] query_rows[*] query_steps[*]}]
 set count_outputs [get_ports {count_valid count_tag[*] count_value[*]}]
-set_input_delay {*}$core -max 400 $query_inputs
+set_input_delay {*}$core -max 460 $query_inputs
 set_input_delay {*}$core -min -20 $query_inputs
 set_output_delay {*}$core -max 360 $count_outputs
 set_output_delay {*}$core -min -60 $count_outputs
@@ -42,9 +46,9 @@ set_output_delay {*}$core -min -60 $count_outputs
 # it sees it, so xbar_in_ready leaves the spine most of the cycle.
 set xbar_inputs [get_ports {xbar_in_valid xbar_in_data[*] xbar_out_ready}]
 set xbar_outputs [get_ports {xbar_out_valid xbar_out_dest[*] xbar_out_data[*]}]
-set_input_delay {*}$core -max 280 $xbar_inputs
-set_input_delay {*}$core -min 10 $xbar_inputs
-set_output_delay {*}$core -max 240 $xbar_outputs
+set_input_delay {*}$core -max 455 $xbar_inputs
+set_input_delay {*}$core -min -15 $xbar_inputs
+set_output_delay {*}$core -max 310 $xbar_outputs
 set_output_delay {*}$core -min -30 $xbar_outputs
 set_output_delay {*}$core -max 700 [get_ports xbar_in_ready]
 set_output_delay {*}$core -min -30 [get_ports xbar_in_ready]
@@ -52,7 +56,7 @@ set_output_delay {*}$core -min -30 [get_ports xbar_in_ready]
 # Pass control, at mid height
 set pass_inputs [get_ports {pass_load pass_start}]
 set pass_outputs [get_ports {pass_hold_ready pass_done}]
-set_input_delay {*}$core -max 290 $pass_inputs
+set_input_delay {*}$core -max 340 $pass_inputs
 set_input_delay {*}$core -min 10 $pass_inputs
 set_output_delay {*}$core -max 250 $pass_outputs
 set_output_delay {*}$core -min -30 $pass_outputs
@@ -70,20 +74,21 @@ set_input_delay {*}$ring -min -10 $ring_inputs
 set_output_delay {*}$ring -max 1600 $ring_outputs
 set_output_delay {*}$ring -min -50 $ring_outputs
 
-# Scan chains, chain 0 on the ring clock. The engine times no chain path in
-# this mode, so they keep its default port budgets. Timing them here keeps
-# their arcs in the slice's views, which the engine's shift mode reads.
+# Scan chains, chain 0 on the ring clock. The engine's functional constraints
+# time its scan ports with their default budgets, and the revision takes what
+# that asks at the slice. Timing them here keeps their arcs in the slice's
+# views, which the engine's shift mode reads.
 set ring_chain_inputs [get_ports {scan_in[0]}]
 set ring_chain_outputs [get_ports {scan_out[0]}]
 set core_chain_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set core_chain_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$ring -max 425 $ring_chain_inputs
+set_input_delay {*}$ring -max 595 $ring_chain_inputs
 set_input_delay {*}$ring -min -50 $ring_chain_inputs
-set_output_delay {*}$ring -max 375 $ring_chain_outputs
+set_output_delay {*}$ring -max 600 $ring_chain_outputs
 set_output_delay {*}$ring -min -50 $ring_chain_outputs
-set_input_delay {*}$core -max 425 $core_chain_inputs
+set_input_delay {*}$core -max 620 $core_chain_inputs
 set_input_delay {*}$core -min -50 $core_chain_inputs
-set_output_delay {*}$core -max 375 $core_chain_outputs
+set_output_delay {*}$core -max 600 $core_chain_outputs
 set_output_delay {*}$core -min -50 $core_chain_outputs
 
 # SLICE IDENTITY

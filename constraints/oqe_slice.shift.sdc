@@ -24,7 +24,7 @@ set ring [at_mean_arrival ring_clk]
 # Depth
 set depth_inputs [get_ports {depth_valid depth_clear depth_index[*] depth_tiles[*]}]
 set_input_delay {*}$core -max 3000 $depth_inputs
-set_input_delay {*}$core -min -20 $depth_inputs
+set_input_delay {*}$core -min -25 $depth_inputs
 set_output_delay {*}$core -max 3000 [get_ports depth_written]
 set_output_delay {*}$core -min -60 [get_ports depth_written]
 
@@ -41,7 +41,7 @@ set_output_delay {*}$core -min -60 $count_outputs
 set xbar_inputs [get_ports {xbar_in_valid xbar_in_data[*] xbar_out_ready}]
 set xbar_outputs [get_ports {xbar_out_valid xbar_out_dest[*] xbar_out_data[*] xbar_in_ready}]
 set_input_delay {*}$core -max 3000 $xbar_inputs
-set_input_delay {*}$core -min 10 $xbar_inputs
+set_input_delay {*}$core -min -15 $xbar_inputs
 set_output_delay {*}$core -max 3000 $xbar_outputs
 set_output_delay {*}$core -min -30 $xbar_outputs
 

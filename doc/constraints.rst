@@ -159,8 +159,9 @@ the SDC.
 Budget table
 ~~~~~~~~~~~~
 
-Budgets before revision, in ps. The revision from the first routed flat
-timing adds its column and the worst instance's flat slack.
+Budgets before revision, in ps, as the first pass of both levels was built
+(runs ``slice-final-3`` and ``engine-final-2``). The revision follows in
+section "Revision from flat timing".
 
 =================================== ===== ======= ======== ===== ===== =========
 interface                           dir   longest shortest -max  -min  shift -max
@@ -194,10 +195,68 @@ slice are synchronous: each comes from a spine register and is registered once
 more at the slice edge, so they take ordinary input budgets. Scan chain 0 is
 timed against ``ring_clk`` and chains 1 to 3 against ``core_clk``. In ``shift``
 the scan ports come straight from the engine's ports, whose own 3000 ps sits
-ahead of the 310 um run and the 50 ps of clock. In ``func`` the engine times no
-chain path, and the slice's scan budgets are the engine's defaults. The shift
+ahead of the 310 um run and the 50 ps of clock. In ``func`` the first set gave the
+slice's scan ports the engine's default budgets; the engine's functional
+constraints time its scan ports with those defaults, so a chain's entry into a
+slice is timed in ``func`` too (see the revision below). The shift
 ``-min`` of every interface equals its ``func`` one, since the wires and the
 tree are the same in both modes.
+
+Revision from flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The set was revised once, from the first routed flat timing of both levels
+with extracted parasitics (run ``flat-routed-1``: the engine of
+``engine-final-2`` and the slice of ``slice-final-3``, each with its flow's
+extraction; ``make flat-timing flat-budgets``, records in the flat timing
+record). For each interface the flat timing gives what the worst of the four
+placed slices asks of the set: the arrival at an input, or the output delay
+that the required time at an output amounts to, counted from that slice's
+mean register clock as the budgets are.
+
+Rule: where a placement asks more than the first estimate (a later input, an
+earlier required output, an earlier hold edge), the budget takes the asked
+figure, maxima rounded up and minima down to 5 ps. Where the estimate asked
+more than any placement, it stands, so that the spine keeps the margin that
+the first budgets gave it. The shift mode takes the same ``-min`` values; its
+``-max`` budgets were all met with over 178 ps to spare and stand.
+
+Times in ps. "Asked" is the worst placement's figure, "slack" the worst
+instance's flat slack through that interface (setup at SS, hold at FF, both
+in ``func``), and the last column the placement that asks most.
+
+=================== ==== ================ ================ =============== =============== ====================
+interface           dir  before -max/-min asked -max/-min  after -max/-min flat setup/hold worst -max, -min
+=================== ==== ================ ================ =============== =============== ====================
+depth               in   440 / -20        472.9 / -24.4    **475 / -25**   +22.3 / +13.2   SW, NE
+``depth_written``   out  400 / -60        193.3 / +35.3    400 / -60       +482.9 / +102.2 NW, SW
+query               in   400 / -20        455.9 / +67.2    **460** / -20   +39.2 / +114.9  NW, SW
+count               out  360 / -60        238.7 / -54.6    360 / -60       +432.3 / +12.2  NW, SE
+crossbar            in   280 / +10        453.4 / -14.1    **455 / -15**   +17.8 / **-7.9** SW, NE
+crossbar            out  240 / -30        308.8 / -8.1     **310** / -30   +376.4 / +31.3  SW, SW
+``xbar_in_ready``   out  700 / -30        598.7 / +77.0    700 / -30       +122.0 / +84.1  SE, NE
+pass control        in   290 / +10        336.8 / +46.8    **340** / +10   +341.9 / +65.6  NW, SW
+pass control        out  250 / -30        136.9 / -14.1    250 / -30       +617.1 / +20.3  SW, SE
+ring                in   1600 / -10       468.1 / +39.1    1600 / -10      +3021.6 / +67.5 SE, SE
+ring                out  1600 / -50       730.2 / -13.6    1600 / -50      +3021.6 / +44.5 NE, SE
+``core_rst_n``      in   420 / -20        378.5 / +86.5    420 / -20       +280.4 / +133.9 NW, SE
+scan, core chains   in   425 / -50        617.6 / +14.9    **620** / -50   **-174.2** / +70 NE, SW
+scan, ring chain    in   425 / -50        594.3 / +6.4     **595** / -50   **-174.2** / +70 NW, SE
+scan, core chains   out  375 / -50        596.3 / +14.2    **600** / -50   +67.6 / +60.7   NW, SE
+scan, ring chain    out  375 / -50        597.0 / +33.4    **600** / -50   +67.6 / +60.7   NE, SE
+=================== ==== ================ ================ =============== =============== ====================
+
+Bold figures changed, or miss. Crossbar inputs include ``xbar_out_ready``;
+depth inputs are ``depth_valid``, ``depth_clear``, ``depth_index`` and
+``depth_tiles``. ``slice_id``, ``scan_enable`` and ``test_mode`` are
+unchanged. The scan figures of the ``func`` mode come from the engine's
+functional constraints, which give its scan ports the default budgets: the
+slice's chain inputs take them through about 500 ps of hold buffers, hence
+the miss. Two interfaces miss in the flat timing itself: the crossbar
+inputs' hold (-7.9 ps, spine crossbar registers into the slices' merge skid
+registers) and the functional scan inputs' setup (-174.2 ps). The slice as
+built meets the first set, not the revised one, on these two; the next pass
+of the slice is built against the revised set.
 
 What was checked
 ~~~~~~~~~~~~~~~~

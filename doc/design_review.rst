@@ -115,8 +115,17 @@ First round
      - medium
      - ``-max`` and late arrival from the longest context, ``-min`` and early
        arrival from the shortest, per interface.
-     - planned: flat timing across both levels, hold at FF, both modes; the
-       hand-off budget table
+     - flat timing across both levels on routed data, run ``flat-routed-1``
+       (``engine-final-2`` with ``slice-final-3``, both modes, SS and FF):
+       the depth inputs' hold holds at every placement (worst +13.2 ps at FF,
+       north-east slice, which asks -24.4 ps against the -20 ps budget), so
+       the per-interface split keeps the north pair's hold. Not met
+       elsewhere: the crossbar inputs' hold misses by 7.9 ps at FF (spine
+       crossbar into the slices' merge skid registers), the functional scan
+       inputs' setup by 174.2 ps, and the core clock's skew across both
+       levels is 143.9 ps at SS against 100 ps, three times the 50 ps that
+       the budgets assume. The budget table before and after the revision is
+       in the constraints document, section "Revision from flat timing"
    * - R11
      - A 50 ps hold on 1,056 SRAM inputs a slice needs about 5,300 hold
        buffers, a fifth of the slice's cells.
