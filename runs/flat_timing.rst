@@ -146,6 +146,93 @@ clocked ahead of the flops that drive them: at SS the query SRAMs arrive 16 to
 17 ps after their drivers' mean and the resolve SRAMs 5 to 10 ps before it, at
 FF all of them 18 to 36 ps before it, against the planned 50 ps.
 
+Routed data: ``flat-routed-1``
+-----------------------------
+
+The first flat timing of both levels routed and extracted: the engine of
+``engine-final-2`` and the slice of ``slice-final-3``, each with its flow's
+``6_final.v`` and ``6_final.spef`` (the defaults of ``scripts/flat.mk``), the
+scripts of commit ``a228af2``, six sessions side by side at one thread
+(``make -k -j6 flat-timing clock-insertion``, 4 min 4 s). Every session
+reported 1,360 drivers without a load and no loaded driver without
+parasitics, and no unconstrained endpoint. Times in ps:
+
+=========== ========= ========== ========= ==========
+session     setup WNS setup TNS  hold WNS  hold TNS
+=========== ========= ========== ========= ==========
+func SS     -174.2    -406.3     -1.6      -1.6
+func FF     +105.4    0          -7.9      -144.3
+shift SS    +779.4    0          -1.6      -1.6
+shift FF    +860.3    0          -7.9      -144.3
+=========== ========= ========== ========= ==========
+
+**FLAT TIMING FAIL** in all four sessions.
+
+- Setup, ``func`` at SS: the four failing endpoints are the first flops of
+  slice chains, from ``scan_in[5]`` (-174.2), ``scan_in[1]`` (-121.9),
+  ``scan_in[6]`` (-98.4) and ``scan_in[9]`` (-11.7). The worst other path is
+  the slice's own ``u_reproject/stage[1]`` to ``quadrant_x[14]`` (+5.4 in the
+  north-east slice), then ``query_valid`` (+9.5).
+- Hold at FF: spine crossbar registers into the slices' merge skid registers
+  (``u_spine/u_xbar/sink_data[58]`` to
+  ``u_slice_ne/u_query_surface/u_merge/skid_update[26]``, -7.9 ps; the ten
+  worst hold paths in ``worst_hold.rpt`` are all of this kind, TNS -144.3 ps). Hold at SS: one spine window path
+  (``head_select[62]`` to ``g_entry[51].entry_count_q[10]``, -1.6 ps), which
+  the engine's own sign-off reports too.
+
+Clock insertion and skew over every flop and SRAM clock pin of both levels::
+
+  core_clk func SS: 12936 flops, 16 SRAMs; arrival min 406.0, max 549.8, mean 484.7, skew 143.9 ps (derated extremes 378.2 and 591.2 ps)
+  ring_clk func SS: 1966 flops, 0 SRAMs; arrival min 330.6, max 367.2, mean 342.3, skew 36.6 ps (derated extremes 303.1 and 393.4 ps)
+  CLOCK INSERTION FAIL func SS: core_clk skew 143.9 ps over 100 ps
+  core_clk func FF: 12936 flops, 16 SRAMs; arrival min 254.6, max 356.6, mean 311.7, skew 102.0 ps (derated extremes 237.7 and 383.8 ps)
+  ring_clk func FF: 1966 flops, 0 SRAMs; arrival min 208.2, max 232.9, mean 218.3, skew 24.6 ps (derated extremes 192.5 and 249.1 ps)
+  CLOCK INSERTION FAIL func FF: core_clk skew 102.0 ps over 100 ps
+
+Core clock arrivals by group at SS (ps; flops unless named):
+
+========================== ===== ===== ===== =====
+group                      sinks min   max   mean
+========================== ===== ===== ===== =====
+spine window               2,136 442.9 549.8 521.2
+spine query front end      188   511.4 523.6 516.9
+spine depth router         420   458.8 515.7 491.6
+spine crossbar             580   452.4 515.0 478.3
+spine pass control         25    453.7 506.5 480.5
+slice NE                   2,395 467.9 514.8 490.6
+slice NW                   2,395 465.4 512.3 488.2
+slice SE                   2,395 443.9 490.3 466.4
+slice SW                   2,395 436.5 483.2 459.1
+SRAMs, slices NE to SW     16    406.0 452.7 414 to 446
+========================== ===== ===== ===== =====
+
+Insertion is within 595 ps everywhere. The skew is the spine tree's: its
+window flops alone spread 107 ps, and the south slices sit about 25 ps
+before the north ones. The SRAMs lead the flops that drive them by 34.0 to
+69.5 ps at SS and 18.9 to 39.8 ps at FF.
+
+The slice interfaces (``make flat-budgets``, ``func``; the revision of the
+slice constraints in the constraints document, section "Revision from flat
+timing", is made from this table)::
+
+  interface   dir clock    |     max  budget  margin worst         setup |     min  budget  margin worst          hold
+  depth       inp core_clk |   472.9   440.0   -32.9 u_slice_sw     22.3 |   -24.4   -20.0    -4.4 u_slice_ne     13.2
+  depth       out core_clk |   193.3   400.0   206.7 u_slice_nw    482.9 |    35.3   -60.0    95.3 u_slice_sw    102.2
+  query       inp core_clk |   455.9   400.0   -55.9 u_slice_nw     39.2 |    67.2   -20.0    87.2 u_slice_sw    114.9
+  count       out core_clk |   238.7   360.0   121.3 u_slice_nw    432.3 |   -54.6   -60.0     5.4 u_slice_se     12.2
+  xbar        inp core_clk |   453.4   280.0  -173.4 u_slice_sw     17.8 |   -14.1    10.0   -24.1 u_slice_ne     -7.9
+  xbar        out core_clk |   308.8   240.0   -68.8 u_slice_sw    376.4 |    -8.1   -30.0    21.9 u_slice_sw     31.3
+  xbar_ready  out core_clk |   598.7   700.0   101.3 u_slice_se    122.0 |    77.0   -30.0   107.0 u_slice_ne     84.1
+  pass        inp core_clk |   336.8   290.0   -46.8 u_slice_nw    341.9 |    46.8    10.0    36.8 u_slice_sw     65.6
+  pass        out core_clk |   136.9   250.0   113.1 u_slice_sw    617.1 |   -14.1   -30.0    15.9 u_slice_se     20.3
+  ring        inp ring_clk |   468.1  1600.0  1131.9 u_slice_se   3021.6 |    39.1   -10.0    49.1 u_slice_se     67.5
+  ring        out ring_clk |   730.2  1600.0   869.8 u_slice_ne   3021.6 |   -13.6   -50.0    36.4 u_slice_se     44.5
+  reset       inp core_clk |   378.5   420.0    41.5 u_slice_nw    280.4 |    86.5   -20.0   106.5 u_slice_se    133.9
+  scan        inp core_clk |   617.6   425.0  -192.6 u_slice_ne   -174.2 |    14.9   -50.0    64.9 u_slice_sw     70.0
+  scan        inp ring_clk |   594.3   425.0  -169.3 u_slice_nw   -174.2 |     6.4   -50.0    56.4 u_slice_se     70.0
+  scan        out core_clk |   596.3   375.0  -221.3 u_slice_nw     67.6 |    14.2   -50.0    64.2 u_slice_se     60.7
+  scan        out ring_clk |   597.0   375.0  -222.0 u_slice_ne     67.6 |    33.4   -50.0    83.4 u_slice_se     60.7
+
 Global-route data: ``flat-grt-1`` and ``flat-grt-2``
 ----------------------------------------------------
 

@@ -98,6 +98,17 @@ Slice
   which wrote ``runs/signoff.csv``): **SIGNOFF PASS**, 27 checks passed, the
   figures as in ``signoff-slice-4``.
 
+  Against the revised constraint set (commit ``30e98e9``), the same layout in
+  a partial run of the timing checks, ``signoff run signoff/oqe_slice.toml
+  --only slack,electrical,sdc,constrained,clocks --out
+  build/signoff/oqe_slice_revised`` (``signoff-slice-revised-1``, SIGNOFF
+  FAIL): ``electrical``, ``constrained``, ``clocks`` and ``sdc`` pass;
+  ``slack`` fails on functional setup at SS, -104.6 ps on 3 endpoints
+  (``scan_in[1]`` to ``u_query_surface/u_compare/data_word1[172]``, the first
+  flop of a chain), and on hold, -15.4 ps at FF on 35 endpoints and -7.0 ps at
+  TT on 14 (``xbar_in_data[11]`` to ``u_query_surface/u_merge/skid_update[11]``),
+  in both modes. These are the two interfaces that miss in the flat timing.
+
 
 Engine
 ------
@@ -127,4 +138,45 @@ Engine
   engine, and the engine's via stacks match the slice's 288 feed points per
   net in all four placements (``make slvt-share feed-points
   FINAL_ENGINE_DB=...5_1_grt.odb``).
+
+``engine-final-2``
+  The database of ``engine-final-1`` (flow of commit ``a12c184``, placed and
+  clock-tree built against the views of ``slice-final-2``), detail-routed
+  from its global route at 8 threads: 7,892 violations after the first pass,
+  1,966, 1,455, 129, 1 and 1 after the next, and 0 after the seventh; 3 h
+  32 min, 17.5 GB. 232,267 um of wire, 195,445 vias. Final stage and GDS
+  with the slice's GDS of ``slice-final-3`` merged (the flow's ``finish``).
+  When the route ended, the flow's make found the slice's timing views newer
+  than the engine's synthesis (the slice's second ECO round wrote them while
+  the engine was routing) and started the engine again from synthesis; it
+  was stopped in the clock tree step. The new synthesis gave the same 12,177
+  cells; the clock tree, global-route and route results were kept, dated
+  after the new placement, and the final stage ran on the routed database.
+  Signoff run ``signoff-engine-1`` (all checks, both modes, with
+  ``--record``, 47 min at 8 threads beside other runs): SIGNOFF FAIL, 26
+  checks passed, ``slack``, ``clocks`` and ``electrical`` failed. 18,633
+  spine cells placed, 87.5% utilization with the slices counted as macros,
+  232,268 um of wire, 0 router violations and 0 DRC markers outside the stock
+  blocks' rules (164 of 820 windows drawn), LVS by pin tracing, equivalence
+  and RTL proof (with ``scan_enable`` and ``test_mode`` at 0), crossings,
+  gatesim, bench, coverage 100%/100% (2 points excluded with their reason),
+  mutants 29 of 30 and 18 of 20, IR drop 1.14% (7.2 mV) at the 45 M9 source
+  points a net, power 48.3 mW at SS with each slice at its own 10.68 mW, and
+  the levels check (the slice's run passes) all passed. Misses:
+
+  - setup -91.6 ps at SS in ``func`` on 7 endpoints, every one a scan
+    input into a slice (``scan_in[5]`` to ``u_slice_ne/scan_in[1]``); shift
+    +779.4 ps;
+  - hold -3.7 ps at FF on 6 endpoints and -1.6 ps at SS on 1, all in the
+    spine's window (``sum_value[1]`` to ``g_entry[9].entry_count_q[1]``);
+  - slew over 0.32 ns on 37 pins at SS, worst ``u_spine/u_xbar/_3137_/Y``
+    0.410 ns;
+  - clock slew 78.3 ps at TT on 6 of 3,418 clock pins (limit 60 ps), and port
+    skew 50.8 ps at SS on 12 of 395 port registers (limit 47.15 ps); clock
+    latency 509.5 ps and skew 106.7 ps at the port registers.
+
+  The misses are listed in ``signoff/pending``; ``signoff-engine-2`` is the
+  same layout run again with that list. The routed ECO's two rounds
+  (``make engine-eco``) were started on this database at 6 threads and had
+  not finished when this record was written.
 

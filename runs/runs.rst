@@ -21,6 +21,7 @@ run                          level  stage        WNS (ps)  TNS (ps) hold    over
 ``slice-final-2``            slice  routed, ECO  +19.3     0        -0.9    none       0       83.214 x 196.56        23,619
 ``slice-final-3``            slice  routed, ECO2 +18.7     0        +7.0    none       0       83.214 x 196.56        23,663
 ``engine-final-1``           engine global route +0.5      0        not run none       not run 196.452 x 401.76       18,767
+``engine-final-2``           engine routed       -91.6     -248     -3.7    none       0       196.452 x 401.76       18,633
 ============================ ====== ============ ========= ======== ======= ========== ======= ====================== ======
 
 Inputs of each run:
@@ -59,7 +60,8 @@ spare.
 The routed runs' figures are ``signoff``'s, with propagated clocks and
 extracted parasitics, worst over both modes (hold at FF); their inputs and
 sign-off results are in ``layout.rst``. ``engine-final-1`` gives the flow's
-own figures after global routing. DRC counts ``signoff``'s markers.
+own figures after global routing; ``engine-final-2`` is its database
+detail-routed. DRC counts ``signoff``'s markers.
 
 Records: ``layout.rst`` (the routed runs and their sign-off),
 ``bench_first.rst`` (the first bench runs on the RTL),
