@@ -12,8 +12,11 @@ slice `oqe_slice`, placed four times as mirrored pairs, with 16
 ![Routed slice: the four SRAMs in a column on the west edge, the logic strip beside them, the M6 supply straps across](doc/images/oqe_slice_routed.png)
 
 The picture is the routed slice of run `slice-final-2`, drawn by the flow's
-final report (`final_all` of OpenROAD-flow-scripts). The placed engine of run
-`engine-place-2` is in `doc/images/oqe_engine_placed.png`.
+final report (`final_all` of OpenROAD-flow-scripts). The routed engine of run
+`engine-final-2`, drawn the same way, is in `doc/images/oqe_engine_routed.png`:
+the four slices as blocks, the spine's strip and its routing down the middle,
+the M7 to M9 supply mesh across. The placed engine of run `engine-place-2` is
+in `doc/images/oqe_engine_placed.png`.
 
 ## Status
 
