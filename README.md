@@ -159,15 +159,18 @@ and time, and Python 3 with pytest (`.ci/run` installs what is missing).
 | command | what it does |
 |---|---|
 | `make test` | the CI checks: lock, design, bench and coverage at both levels, mutants, the model's tests, the four-state simulation, the slice through global placement with the flow checks and the floorplan check, and `signoff run --early` at both levels |
-| `make slice-final`, `make engine-final` | each level to GDS: synthesis, floorplan, placement, clock tree, global and detailed routing, the routed ECO (`scripts/eco.tcl`) and the final stage; the engine starts from the routed slice's views (`make slice-abstract`) |
+| `make slice-final`, `make engine-final` | each level to GDS: synthesis, floorplan, placement, clock tree, global and detailed routing and the final stage; the slice's runs through two routed ECO rounds first (`scripts/eco.tcl`, the second on the parasitics that `scripts/eco_extract.tcl` extracts); the engine starts from the routed slice's views (`make slice-abstract`) and takes the ECO rounds only by `make engine-eco` |
 | `make engine-power-sources` | the supply feed points of both levels, written into `signoff/*.power.toml` |
 | `signoff run signoff/oqe_slice.toml`, then `signoff/oqe_engine.toml` | sign-off of each level |
-| `make -j4 flat-timing`, `make clock-insertion`, `make flat-budgets` | flat timing of both levels, clock insertion and skew, and the slice's budgets against it |
+| `make -j4 flat-timing`, `make clock-insertion`, `make flat-budgets` | flat timing of both levels, clock insertion and skew, and the slice's budgets against it; `make flat-export` writes the engine's netlist and estimated SPEF from its global route for a run before detailed routing |
 | `make own-checks`, `make scan-flush-slice`, `make scan-flush-engine`, `make xsim` | the layout checks, the scan shift simulations and the four-state simulation |
 | `make pictures` | the placed layout pictures in `build/pictures/` |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 
-`build/` holds every result and is rebuilt from committed files. The flow runs
+`build/` holds every result and is rebuilt from committed files. The engine's
+flow reads the slice's views, so writing them again (`make slice-abstract`)
+makes the engine's next `make` start again from synthesis; don't write them
+while an engine run is going. The flow runs
 with `NUM_CORES=8` unless told otherwise, so that two runs of a checkout give
 the same databases. `signoff run ... -D build=FOLDER` reads the results of
 another build folder.
