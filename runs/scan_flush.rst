@@ -83,9 +83,13 @@ same targets with ``SCAN_SLICE_DB`` or ``SCAN_ENGINE_DB`` pointing at the copy.
 Not covered
 -----------
 
-- The routed databases have not been run yet. The clock tree adds buffers that
-  the models handle, but the run time of the engine target must be checked
-  again on them.
+- Routed databases: the slice's final netlist passed on ``slice-final-2``
+  (all four chains); the engine passed on its global route of
+  ``engine-final-1`` with the slice's final netlist, and again on the routed
+  database of ``engine-final-2`` with the netlist of ``slice-final-3``
+  (``make scan-flush-engine`` with its defaults, Verilator at 2 threads beside
+  other runs): all 20 chains, 0 wrong and 0 unknown bits, SCAN PASS. In the
+  routed spine, chains 16 to 19 carry 8, 2,210, 1,923 and 469 buffers.
 - The simulation has no delays, so shift timing rests on the shift mode of
   sign-off. Capture is not simulated.
 - Verilator has two states, so an unknown cannot appear in the engine run.
