@@ -84,7 +84,7 @@ Not covered
 -----------
 
 - Routed databases: the slice's final netlist passed on ``slice-final-2``
-  (all four chains); the engine passed on its global route of
+  and again on ``slice-final-3`` (all four chains, 86 s); the engine passed on its global route of
   ``engine-final-1`` with the slice's final netlist, and again on the routed
   database of ``engine-final-2`` with the netlist of ``slice-final-3``
   (``make scan-flush-engine`` with its defaults, Verilator at 2 threads beside

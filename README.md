@@ -139,7 +139,7 @@ Each check below is a script of the project, seen to fail once on a bad input
 
 | check | command | record | result |
 |---|---|---|---|
-| scan shift simulation through every chain | `make scan-flush-slice`, `make scan-flush-engine` | `runs/scan_flush.rst` | slice final netlist: 4 chains of 476, 798, 798, 799 flops pass (`slice-final-2`); engine: all 20 chains pass on the routed database of `engine-final-2` with the netlist of `slice-final-3` |
+| scan shift simulation through every chain | `make scan-flush-slice`, `make scan-flush-engine` | `runs/scan_flush.rst` | slice final netlist: 4 chains of 476, 798, 798, 799 flops pass (`slice-final-3`); engine: all 20 chains pass on the routed database of `engine-final-2` with the netlist of `slice-final-3` |
 | four-state reset simulation (Icarus) | `make xsim` (in CI) | `runs/four_state.rst` | no control output unknown after reset, three runs pass |
 | flat timing, both levels, both modes, SS and FF | `make -j4 flat-timing`, `make flat-budgets` | `runs/flat_timing.rst` | FAIL on routed data (`flat-routed-1`): setup -174.2 ps on functional scan inputs, hold -7.9 ps at FF |
 | clock insertion 595 ps and skew 100 ps, both levels | `make clock-insertion` | `runs/flat_timing.rst` | FAIL (`flat-routed-1`): insertion 549.8 ps, skew 143.9 ps at SS and 102.0 ps at FF |
