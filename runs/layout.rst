@@ -177,6 +177,9 @@ Engine
 
   The misses are listed in ``signoff/pending``; ``signoff-engine-2`` is the
   same layout run again with that list. The routed ECO's two rounds
-  (``make engine-eco``) were started on this database at 6 threads and had
-  not finished when this record was written.
+  (``make engine-eco``) were started on this database at 6 threads and
+  stopped in the first round's detailed routing, to leave the cores to the
+  sign-off and CI runs: on global-route parasitics that round had found 1
+  slew violation and 13 hold endpoints and inserted 12 hold buffers, and was
+  routing 3,446 nets again. The engine has no routed ECO result.
 

@@ -99,7 +99,7 @@ Open:
   the spine's crossbar at SS (worst 0.410 ns); clock slew 78.3 ps at TT on 6
   clock pins (limit 60 ps) and port skew 50.8 ps at SS (limit 47.15 ps). The
   routed ECO's two rounds (`make engine-eco`) were started on the engine and
-  have no result yet;
+  stopped unfinished, so the engine has no routed ECO yet;
 - flat timing misses (`flat-routed-1`): the core clock's skew across both
   levels is 143.9 ps at SS and 102.0 ps at FF (limit 100 ps), with the
   spine's window flops spread from 443 to 550 ps and the south slices about
