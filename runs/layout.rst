@@ -176,7 +176,10 @@ Engine
     latency 509.5 ps and skew 106.7 ps at the port registers.
 
   The misses are listed in ``signoff/pending``; ``signoff-engine-2`` is the
-  same layout run again with that list. The routed ECO's two rounds
+  same layout run again with that list (with ``--record``, 44 min at 8
+  threads): **SIGNOFF OPEN**, 26 checks passed, ``slack``, ``clocks`` and
+  ``electrical`` open on the pending rows, the figures as in
+  ``signoff-engine-1``. The routed ECO's two rounds
   (``make engine-eco``) were started on this database at 6 threads and
   stopped in the first round's detailed routing, to leave the cores to the
   sign-off and CI runs: on global-route parasitics that round had found 1

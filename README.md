@@ -35,9 +35,9 @@ outline widens each slice by 2.052 um.
 
 Both levels are routed to GDS and have a full `signoff run` in both modes.
 The slice **passes** (run `signoff-slice-5`, 27 checks, on layout
-`slice-final-3`). The engine's run `signoff-engine-1` (layout
-`engine-final-2`) is **OPEN**: its misses stand in `signoff/pending` with their
-figures. Flat timing across both levels ran on the routed data of both levels
+`slice-final-3`). The engine's run `signoff-engine-2` (layout
+`engine-final-2`) is **SIGNOFF OPEN**, 26 checks passed: its misses stand in
+`signoff/pending` with their figures (run `signoff-engine-1`). Flat timing across both levels ran on the routed data of both levels
 in both modes (run `flat-routed-1`) and misses: the core clock's skew across
 both levels, setup on the functional scan inputs and a few ps of hold. The
 slice constraint set is revised once from it (section "Revision from flat
