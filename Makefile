@@ -64,29 +64,36 @@ slice-route: slice-grt
 	$(SLICE_FLOW) route
 
 # What the routed database still misses at sign-off is repaired on it by a
-# scripted ECO in two rounds after each route: the first judges the
+# scripted ECO in three rounds after each route: the first judges the
 # untouched nets on their global routes, the second on their extracted
-# parasitics, with the port budgets measured again on them. The flow's last
-# stages then start from the repaired database.
+# parasitics, with the port budgets measured again on them, and the third
+# does the same on the second's wires and puts delay cells where the hold
+# repair leaves an endpoint; a round that changes nothing routes nothing.
+# The flow's last stages then start from the repaired database.
+define ECO_EXTRACTED
+	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=$(4)_extract \
+	  ECO_FROM=$(3).odb ECO_TO=$(4)
+	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco_budgets.tcl RUN_LOG_NAME_STEM=$(4)_budgets \
+	  ECO_FROM=$(3).odb ECO_TO=$(4)
+	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=$(4) \
+	  ECO_FROM=$(3).odb ECO_TO=$(4) ECO_PARASITICS=extracted $(5)
+endef
 define ROUTED_ECO
 $(1)/5_4_eco.odb: $(1)/5_2_route.odb scripts/eco.tcl
 	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_FROM=5_3_fillcell.odb ECO_TO=5_4_eco ECO_PARASITICS=global_route
 $(1)/5_5_eco.odb: $(1)/5_4_eco.odb scripts/eco_extract.tcl scripts/eco_budgets.tcl
-	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
-	  ECO_FROM=5_4_eco.odb ECO_TO=5_5_eco
-	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco_budgets.tcl RUN_LOG_NAME_STEM=5_5_eco_budgets \
-	  ECO_FROM=5_4_eco.odb ECO_TO=5_5_eco
-	$(2) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
-	  ECO_FROM=5_4_eco.odb ECO_TO=5_5_eco ECO_PARASITICS=extracted
-	cp $(1)/5_5_eco.odb $(1)/5_route.odb
-	cp $(1)/5_5_eco.sdc $(1)/5_route.sdc
+$(call ECO_EXTRACTED,$(1),$(2),5_4_eco,5_5_eco)
+$(1)/5_6_eco.odb: $(1)/5_5_eco.odb scripts/eco_delay_cells.tcl
+$(call ECO_EXTRACTED,$(1),$(2),5_5_eco,5_6_eco,ECO_DELAY_CELLS=1)
+	cp $(1)/5_6_eco.odb $(1)/5_route.odb
+	cp $(1)/5_6_eco.sdc $(1)/5_route.sdc
 endef
 $(eval $(call ROUTED_ECO,$(SLICE_RESULTS),$(SLICE_FLOW)))
 $(eval $(call ROUTED_ECO,$(ENGINE_RESULTS),$(ENGINE_FLOW)))
 
 slice-eco: slice-route
-	$(MAKE) --no-print-directory $(SLICE_RESULTS)/5_5_eco.odb
+	$(MAKE) --no-print-directory $(SLICE_RESULTS)/5_6_eco.odb
 
 # The files that signoff and the engine read are copied out of the flow's
 # folder, each only when its content changed.
@@ -136,22 +143,32 @@ engine-synth: $(ENGINE_AFTER)
 
 # VIEWS OF THE SLICE
 # The engine keeps the checksums of the slice views and netlist that it was
-# built against. When their content differs, the engine's flow starts again
-# from synthesis, whatever the files' dates say; engine-views-check fails
-# before sign-off and flat timing if the engine was built against others.
+# built against. When their content differs, whatever the files' dates say,
+# the engine starts again: from synthesis when the slice's LEF changed, and
+# from its routed ECO when only the timing views, netlist or SPEF changed,
+# since the engine's placement and wires depend on the LEF alone and the ECO
+# repairs against the new timing. engine-views-check fails before sign-off
+# and flat timing if the engine was built against other views.
 # The GDS is left out: each merge writes a new date into it, and the engine
 # reads it only in its final merge.
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/oqe_slice.lef $(SLICE_VIEWS)/oqe_slice_SS.lib $(SLICE_VIEWS)/oqe_slice_TT.lib \
   $(SLICE_VIEWS)/oqe_slice_FF.lib $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/6_final.spef
 ENGINE_VIEWS_SUM := $(ENGINE_RESULTS)/slice_views.sha256
 view_sums = sha256sum $(SLICE_VIEW_FILES) | sed 's| .*/| |'
+ENGINE_ECO_RESULTS := 5_4_eco.* 5_5_eco* 5_6_eco* 5_route.odb 5_route.sdc 6_*
 
 .PHONY: engine-views engine-views-check
 engine-views:
 	$(view_sums) > $(OQE_BUILD)/slice_views.sha256.new
 	if [ -f $(ENGINE_VIEWS_SUM) ] && ! cmp -s $(OQE_BUILD)/slice_views.sha256.new $(ENGINE_VIEWS_SUM); then \
-	  echo "engine-views: the slice's views changed, the engine starts again from synthesis"; \
-	  rm -rf $(ENGINE_WORK)/results $(ENGINE_WORK)/logs $(ENGINE_WORK)/reports $(ENGINE_WORK)/objects; \
+	  if [ "$$(grep ' oqe_slice.lef$$' $(OQE_BUILD)/slice_views.sha256.new)" != "$$(grep ' oqe_slice.lef$$' $(ENGINE_VIEWS_SUM))" ]; then \
+	    echo "engine-views: the slice's LEF changed, the engine starts again from synthesis"; \
+	    rm -rf $(ENGINE_WORK)/results $(ENGINE_WORK)/logs $(ENGINE_WORK)/reports $(ENGINE_WORK)/objects; \
+	  else \
+	    echo "engine-views: the slice's timing views changed, the engine starts again from its routed ECO"; \
+	    diff $(ENGINE_VIEWS_SUM) $(OQE_BUILD)/slice_views.sha256.new || true; \
+	    cd $(ENGINE_RESULTS) && rm -f $(ENGINE_ECO_RESULTS); \
+	  fi; \
 	fi
 	mkdir -p $(ENGINE_RESULTS)
 	mv $(OQE_BUILD)/slice_views.sha256.new $(ENGINE_VIEWS_SUM)
@@ -186,7 +203,8 @@ engine-route: engine-grt
 	$(ENGINE_FLOW) route
 
 engine-eco: engine-route
-	$(MAKE) --no-print-directory $(ENGINE_RESULTS)/5_5_eco.odb
+	$(MAKE) --no-print-directory engine-views
+	$(MAKE) --no-print-directory $(ENGINE_RESULTS)/5_6_eco.odb
 
 ENGINE_FINAL := $(OQE_BUILD)/oqe_engine/final
 engine-final: engine-eco

@@ -7,7 +7,8 @@
 #   extracted     the SPEF that scripts/eco_extract.tcl wrote from the
 #                 routed wires, read for each corner (the rounds after)
 # Nets that the repair changes are estimated from their global routes in
-# the first round and from placement in the rounds after.
+# the first round and from placement in the rounds after. ECO_DELAY_CELLS=1
+# adds delay cells where the hold repair leaves an endpoint.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_FROM) 5_route.sdc
 set block [ord::get_db_block]
@@ -66,6 +67,13 @@ set places_before [oqe_locations $block]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+# ECO_DELAY_CELLS=1 (the last round): delay cells in front of the endpoints
+# that the hold repair left under the margin (scripts/eco_delay_cells.tcl).
+if { [env_var_equals ECO_DELAY_CELLS 1] } {
+  source [file join [file dirname [info script]] eco_delay_cells.tcl]
+  set left [oqe_delay_cells BUFx2_ASAP7_75t_R 10 10 4]
+  report_worst_slack -min
+}
 
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized, so that only those move and few wires are routed again.
@@ -165,7 +173,12 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/${eco_to}_drc.rpt -verbose 1 {*}$arguments
+# A round that changed nothing keeps the routed wires as they are.
+if { $changed > 0 } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/${eco_to}_drc.rpt -verbose 1 {*}$arguments
+} else {
+  puts "eco: nothing changed, no detailed routing"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -89,8 +89,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/bus_slew_repair.tcl
 
 # FINAL
 # The platform gives M8 and M9 no resistance, which stops the flow's own
-# drop analysis; the hook sets the extraction rules' values.
-export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/scripts/upper_layer_rc.tcl
+# drop analysis; the hook sets the extraction rules' values, and the cuts'
+# resistance from the platform for the final SPEF.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/scripts/final_rc.tcl
 ifneq ($(wildcard $(SLICE_VIEWS)/oqe_slice.gds),)
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/oqe_slice.gds
 endif

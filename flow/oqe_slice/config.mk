@@ -56,3 +56,8 @@ include $(PROJECT_ROOT)/flow/clock_tree.mk
 # The builder leaves the free flops late against the gated ones; the hook
 # takes out its surplus delay buffers first (scripts/clock_trim.tcl).
 export OQE_CLOCK_TRIM = 1
+
+# FINAL
+# The final SPEF, which the slice's timing views and flat timing read, is
+# extracted with the cuts' resistance from the platform.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/scripts/via_resistance.tcl

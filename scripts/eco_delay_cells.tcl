@@ -1,0 +1,75 @@
+# ROUTED ECO: DELAY CELLS
+# repair_timing -hold can leave endpoints under the hold margin without a
+# change (RSZ-0064: in slice-final-5 it inserted 16 buffers elsewhere and left
+# scan_in[2] to merge_word[74]/SI at -14.5 ps). oqe_delay_cells puts delay
+# cells in front of each register or macro pin that is still under the
+# margin, one at a time with insert_buffer -load_pins, as long as the pin's
+# hold slack is under the margin and its setup slack stays above the setup
+# margin. A cell that would take setup under it is taken out again. Output
+# ports are listed, not changed: their budgets belong to the level above.
+# Slacks are in the SDC's unit (ps). The new nets keep no wire parasitics
+# until the round's router has drawn them: each cell sits next to the pin
+# that it delays, and the margin covers the short wire.
+
+proc oqe_pin_slacks { pin } {
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  return [list $hold $setup]
+}
+
+# Endpoints whose hold slack is under the margin, at any corner
+proc oqe_hold_endpoints { hold_margin } {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [$path_end pin]
+    set name [get_full_name $pin]
+    if { [lsearch -exact $pins $name] < 0 } {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc oqe_delay_cells { cell hold_margin setup_margin max_cells } {
+  set inserted 0
+  set left {}
+  foreach name [oqe_hold_endpoints $hold_margin] {
+    set pins [get_pins -quiet $name]
+    if { [llength $pins] != 1 } {
+      puts "eco: delay cells: $name is a port, left to the level above"
+      lappend left $name
+      continue
+    }
+    lassign [oqe_pin_slacks $pins] hold setup
+    puts [format "eco: delay cells: %s hold %.1f setup %.1f" $name $hold $setup]
+    set count 0
+    while { $hold < $hold_margin && $count < $max_cells } {
+      set tag "eco_delay_[incr ::oqe_delay_index]"
+      insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name $tag -net_name $tag
+      # insert_buffer may append a number to the names given: the new cell
+      # is the pin's driver now, and its name starts with the tag.
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction==output"]
+      set new_cell [get_full_name [get_cells -of_objects $driver]]
+      if { [llength $driver] != 1 || [string first $tag $new_cell] != 0 } {
+        error "eco: delay cells: insert_buffer put no cell $tag in front of $name (driver [get_full_name $driver])"
+      }
+      set tag $new_cell
+      lassign [oqe_pin_slacks $pins] new_hold new_setup
+      if { $new_setup < $setup_margin } {
+        remove_buffers [list $tag]
+        puts [format "eco: delay cells: %s taken out, setup would be %.1f" $tag $new_setup]
+        break
+      }
+      incr count
+      incr inserted
+      set hold $new_hold
+      puts [format "eco: delay cells: %s hold %.1f setup %.1f after %s" $name $new_hold $new_setup $tag]
+    }
+    if { $hold < $hold_margin } {
+      lappend left $name
+    }
+  }
+  puts "eco: delay cells: $inserted inserted, [llength $left] endpoints still under the margin"
+  return $left
+}
