@@ -71,7 +71,7 @@ repair_timing -hold -hold_margin 10
 # that the hold repair left under the margin (scripts/eco_delay_cells.tcl).
 if { [env_var_equals ECO_DELAY_CELLS 1] } {
   source [file join [file dirname [info script]] eco_delay_cells.tcl]
-  set left [oqe_delay_cells BUFx2_ASAP7_75t_R 10 10 4]
+  set left [oqe_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} 10 10 4]
   report_worst_slack -min
 }
 

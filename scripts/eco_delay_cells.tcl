@@ -4,9 +4,11 @@
 # scan_in[2] to merge_word[74]/SI at -14.5 ps). oqe_delay_cells puts delay
 # cells in front of each register or macro pin that is still under the
 # margin, one at a time with insert_buffer -load_pins, as long as the pin's
-# hold slack is under the margin and its setup slack stays above the setup
-# margin. A cell that would take setup under it is taken out again. Output
-# ports are listed, not changed: their budgets belong to the level above.
+# hold slack is under the margin. The scan inputs' window is narrow (36.7 ps
+# of setup against -4.6 ps of hold on merge_word[91]/SI in slice-final-5),
+# and one RVT buffer there cost 40 ps of setup at SS for 20 ps of hold at
+# FF, so each step tries cells of shorter delay too. Output ports are
+# listed, not changed: their budgets belong to the level above.
 # Slacks are in the SDC's unit (ps). The new nets keep no wire parasitics
 # until the round's router has drawn them: each cell sits next to the pin
 # that it delays, and the margin covers the short wire.
@@ -31,7 +33,32 @@ proc oqe_hold_endpoints { hold_margin } {
   return $pins
 }
 
-proc oqe_delay_cells { cell hold_margin setup_margin max_cells } {
+# Tries one candidate cell in front of the pin: returns the cell's name and
+# the pin's hold and setup slack with it, and takes it out again unless
+# keep is 1.
+proc oqe_try_delay_cell { pins cell keep } {
+  set tag "eco_delay_[incr ::oqe_delay_index]"
+  insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name $tag -net_name $tag
+  # insert_buffer may append a number to the names given: the new cell
+  # is the pin's driver now, and its name starts with the tag.
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction==output"]
+  set new_cell [get_full_name [get_cells -of_objects $driver]]
+  if { [llength $driver] != 1 || [string first $tag $new_cell] != 0 } {
+    error "eco: delay cells: insert_buffer put no cell $tag in front of [get_full_name $pins]\
+      (driver [get_full_name $driver])"
+  }
+  lassign [oqe_pin_slacks $pins] hold setup
+  if { !$keep } {
+    remove_buffers [list $new_cell]
+  }
+  return [list $new_cell $hold $setup]
+}
+
+# cells: candidates from the longest delay to the shortest. Each step keeps
+# the longest that leaves setup above its margin. Where none does and hold is
+# still negative, the step keeps the one that best centres the pin between
+# its hold and setup limits, if any improves on the pin as it is.
+proc oqe_delay_cells { cells hold_margin setup_margin max_cells } {
   set inserted 0
   set left {}
   foreach name [oqe_hold_endpoints $hold_margin] {
@@ -45,26 +72,32 @@ proc oqe_delay_cells { cell hold_margin setup_margin max_cells } {
     puts [format "eco: delay cells: %s hold %.1f setup %.1f" $name $hold $setup]
     set count 0
     while { $hold < $hold_margin && $count < $max_cells } {
-      set tag "eco_delay_[incr ::oqe_delay_index]"
-      insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name $tag -net_name $tag
-      # insert_buffer may append a number to the names given: the new cell
-      # is the pin's driver now, and its name starts with the tag.
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction==output"]
-      set new_cell [get_full_name [get_cells -of_objects $driver]]
-      if { [llength $driver] != 1 || [string first $tag $new_cell] != 0 } {
-        error "eco: delay cells: insert_buffer put no cell $tag in front of $name (driver [get_full_name $driver])"
+      set chosen ""
+      foreach cell $cells {
+        lassign [oqe_try_delay_cell $pins $cell 0] tag new_hold new_setup
+        puts [format "eco: delay cells:   %s would give hold %.1f setup %.1f" $cell $new_hold $new_setup]
+        if { $new_setup >= $setup_margin } {
+          set chosen $cell
+          break
+        }
       }
-      set tag $new_cell
-      lassign [oqe_pin_slacks $pins] new_hold new_setup
-      if { $new_setup < $setup_margin } {
-        remove_buffers [list $tag]
-        puts [format "eco: delay cells: %s taken out, setup would be %.1f" $tag $new_setup]
+      if { $chosen == "" && $hold < 0 } {
+        set best [expr { min($hold, $setup) }]
+        foreach cell $cells {
+          lassign [oqe_try_delay_cell $pins $cell 0] tag new_hold new_setup
+          if { min($new_hold, $new_setup) > $best } {
+            set best [expr { min($new_hold, $new_setup) }]
+            set chosen $cell
+          }
+        }
+      }
+      if { $chosen == "" } {
         break
       }
+      lassign [oqe_try_delay_cell $pins $chosen 1] tag hold setup
       incr count
       incr inserted
-      set hold $new_hold
-      puts [format "eco: delay cells: %s hold %.1f setup %.1f after %s" $name $new_hold $new_setup $tag]
+      puts [format "eco: delay cells: %s hold %.1f setup %.1f after %s (%s)" $name $hold $setup $tag $chosen]
     }
     if { $hold < $hold_margin } {
       lappend left $name
