@@ -332,7 +332,11 @@ foreach {kind pins} [list gates $gate_pins flops $flop_pins] {
 # The flow's call of the builder grows a tree below each tap, below every
 # clock gate of the spine and for ring_clk. It balances each net on its own,
 # which the delay buffers make up for afterwards. Net names go in as one
-# string, because the builder does not read Tcl's braces.
+# string, because the builder does not read Tcl's braces. The builder's
+# double-spacing rule on root nets is left off: with a root net below each
+# of the window's 128 clock gates, global routing counted 214 tracks of use
+# against 23 in the gcells where eight of them met, and did not converge
+# (engine-final-3, engine routing record).
 set gated_nets {}
 foreach iterm $gate_pins {
   set gated [[[$iterm getInst] findITerm GCLK] getNet]
@@ -341,6 +345,6 @@ foreach iterm $gate_pins {
   }
 }
 set ::env(CTS_ARGS) "-clk_nets {[join [concat $tap_nets $gated_nets ring_clk]]} -buf_list $buffer_cell\
-  -sink_clustering_enable -repair_clock_nets"
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none"
 puts "engine_clock_tree: [llength $engine_clock_groups] groups, [llength $tap_nets] taps,\
   [llength $gated_nets] gated nets for the builder"
