@@ -5,6 +5,11 @@
 # still has to pass to a leaf that the hold check cannot wait for.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# The placed order comes from scan_stitch.tcl's report; this script's own
+# goes to scan_chains.rpt. Reading its own output, a second run of the tree
+# stage took a reordered chain for the placed one, and the spine's chains
+# 16 to 19 lost their scan inputs (engine-final-3, first rerun of the tree).
+set stitched_path $::env(REPORTS_DIR)/scan_chains_stitched.rpt
 set report_path $::env(REPORTS_DIR)/scan_chains.rpt
 set latch_cell DLLx1_ASAP7_75t_R
 set latch_master [[ord::get_db] findMaster $latch_cell]
@@ -34,7 +39,7 @@ proc scan_distance { a b } {
 set chains {}
 set clock_of [dict create]
 set members_of [dict create]
-set channel [open $report_path]
+set channel [open $stitched_path]
 while { [gets $channel line] >= 0 } {
   set fields [regexp -all -inline {\S+} $line]
   if { [lindex $fields 0] == "chain" } {
@@ -65,7 +70,7 @@ foreach inst [$block getInsts] {
   }
 }
 if { $scan_flops != [dict size $flop_clock] } {
-  error "scan_reorder: $scan_flops scan flops, [dict size $flop_clock] in $report_path"
+  error "scan_reorder: $scan_flops scan flops, [dict size $flop_clock] in $stitched_path"
 }
 
 # ENDS OF EACH CHAIN
@@ -76,7 +81,15 @@ set entry_net [dict create]
 set exit_term [dict create]
 foreach chain $chains {
   set first [lindex [dict get $members_of $chain] 0]
-  dict set entry_net $chain [[$first findITerm SI] getNet]
+  set net [[$first findITerm SI] getNet]
+  # The first flop's scan input comes from the port, not from a flop: a
+  # report that does not match the placed chains stops here.
+  set driver [scan_driver $net]
+  if { $driver != "" && [string match SDFH* [[[$driver getInst] getMaster] getName]] } {
+    error "scan_reorder: chain $chain in $stitched_path starts at [$first getName],\
+      whose scan input comes from [[$driver getInst] getName]"
+  }
+  dict set entry_net $chain $net
   set port [$block findBTerm "scan_out\[$chain\]"]
   set exit [list bterm $port]
   set driver [scan_driver [$port getNet]]

@@ -107,7 +107,10 @@ dict for {clock members} $flops {
 # Rows in alternating directions, cut into equal runs for the clock's chains,
 # so that neighbouring flops are neighbours in the chain.
 set row_height 5.4
-set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+# The order goes to scan_chains_stitched.rpt, which the reorder after the
+# tree reads; the reorder writes the final order to scan_chains.rpt, so that
+# a second run of the tree stage reads the placed order again.
+set report [open $::env(REPORTS_DIR)/scan_chains_stitched.rpt w]
 dict for {clock chain_list} $chains {
   if { ![dict exists $flops $clock] } {
     error "scan_stitch: chain on $clock but no flop on it"
