@@ -7,8 +7,8 @@ and the requirements again for the frame-start and reset sequences. Each row is
 a fault that the reviewers showed with a failing case. The fix column says what
 the specification now requires, and the last column names the bench run
 (``+test=NAME`` of the engine bench) or flow run that covers it. A layout
-run (R8 to R11) is named as in the run table, which gives the commit that it
-was made from.
+run (R8 to R11) is named as in the run records, with the commit that it was
+made from.
 
 First round
 -----------
@@ -103,10 +103,14 @@ First round
      - The slice's ``power.sources`` are the top's via-stack points, one
        pattern for all four placements, symmetric under MY.
      - slice ``signoff`` ir with the 288 via-stack points of each net as its
-       sources: 0.48% drop (limit 1.0%), run ``signoff-slice-2``;
+       sources: 0.48% drop (limit 1.0%), run ``signoff-slice-2`` on
+       ``slice-final-2`` (commit ``a12c184``);
        ``scripts/feed_points.py`` (``make feed-points``) finds 288 of 288
-       points per net matching the engine's stacks in all four placements
-       (``runs/own_checks.rst``)
+       points per net matching the engine's stacks in all four placements,
+       on ``slice-place-2`` with ``engine-place-2`` (commit ``f8a5b00``, run
+       record "Own layout checks", section "Feed points") and on the global
+       route of ``engine-final-1`` (commit ``a12c184``). Not yet run on the
+       feed points of the frozen outline (commit ``39913c5``)
    * - R9
      - The macro's Liberty gives 2.85 mW per SRAM clocked every cycle, above
        the 2 mW estimate; adding 2 mW more would count it twice.
@@ -117,6 +121,7 @@ First round
        for the slice's four SRAMs (1.2 mW each on average, all gated by chip
        enable), within the Liberty's 2.85 mW clocked every cycle and below 2 mW
        per SRAM; total slice power 10.7 mW at SS, run ``signoff-slice-2``
+       on ``slice-final-2`` (commit ``a12c184``)
    * - R10
      - One worst context for the slice constraints puts ``-min`` 130 ps late
        for the north pair, which then misses flat hold at FF.
@@ -124,7 +129,8 @@ First round
      - ``-max`` and late arrival from the longest context, ``-min`` and early
        arrival from the shortest, per interface.
      - flat timing across both levels on routed data, run ``flat-routed-1``
-       (``engine-final-2`` with ``slice-final-3``, both modes, SS and FF):
+       (``engine-final-2`` with ``slice-final-3``, flat scripts of commit
+       ``a228af2``, both modes, SS and FF):
        the depth inputs' hold holds at every placement (worst +13.2 ps at FF,
        north-east slice, which asks -24.4 ps against the -20 ps budget), so
        the per-interface split keeps the north pair's hold. Not met
@@ -140,12 +146,16 @@ First round
      - medium
      - SRAM clocks tap the tree about 50 ps early, so skew meets the input
        hold and the read path gains the time.
-     - slice clock tree of run ``slice-final-1``: the four SRAM clocks lead
+     - slice clock tree of run ``slice-final-1`` (commit ``0af11ef``): the
+       four SRAM clocks lead
        the mean flop arrival (262.8 ps at SS) by 53.5, 47.5, 55.4 and
        41.5 ps (``sram_clock_taps.rpt`` of ``scripts/post_cts.tcl``); after
        repair 2,324 hold buffers, none of them on a chain that ends at an SRAM
        input, 715 on scan inputs only (``scripts/hold_buffers.py``); 2,328
-       after the routed ECO (``slice-final-2``)
+       after the routed ECO (``slice-final-2``, commit ``a12c184``). At the
+       frozen outline (``slice-final-4``, commit ``f4c6d1d``) the leads are
+       28.4, 53.1, 45.3 and 52.0 ps, so the first misses the tap report's
+       40 ps; 1,409 hold buffers, none on an SRAM input
 
 Second round
 ------------

@@ -157,12 +157,52 @@ foreach net [$block getNets] {
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
   }
+  # The incremental global router takes only nets whose pins changed since
+  # it started. A net left by a delay cell tried and taken out again was
+  # missed once (no guide, left unrouted), so each net is touched.
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm != "" } {
+    $iterm disconnect
+    $iterm connect $net
+  }
   incr changed
 }
 puts "eco: [dict size $moved] cells new, moved, resized or next to one; $changed nets to route again"
 # Wires that stay in place count against the global router's capacity, so
 # it reports congestion that the detailed router resolves.
 global_route -end_incremental -allow_congestion
+
+# A net without wire or guide would stay unrouted. One left by a delay cell
+# tried and taken out again got no guide in the first pass (slice-final-6),
+# so such nets go through the incremental router once more.
+proc oqe_unguided { block } {
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] != "NULL" } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set unguided [oqe_unguided $block]
+if { [llength $unguided] > 0 } {
+  puts "eco: [llength $unguided] nets without wire or guide, routed globally again:\
+    [lmap net [lrange $unguided 0 9] { $net getName }]"
+  global_route -start_incremental
+  foreach net $unguided {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion
+  set unguided [oqe_unguided $block]
+}
+if { [llength $unguided] > 0 } {
+  error "eco: [llength $unguided] nets without wire or guide: [lmap net [lrange $unguided 0 9] { $net getName }]"
+}
 
 # The flow's own router settings
 set arguments {}

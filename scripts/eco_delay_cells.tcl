@@ -49,7 +49,16 @@ proc oqe_try_delay_cell { pins cell keep } {
   }
   lassign [oqe_pin_slacks $pins] hold setup
   if { !$keep } {
-    remove_buffers [list $new_cell]
+    # Undone by hand: remove_buffers may keep the new net under the old
+    # name, and the incremental global router then gave that net no guide.
+    set inst [sta::sta_to_db_inst [get_cells $new_cell]]
+    set load [sta::sta_to_db_pin $pins]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    $load disconnect
+    $load connect $input_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
   }
   return [list $new_cell $hold $setup]
 }
