@@ -124,3 +124,43 @@ What went unchecked
   the figure without hold buffers is a bound, not a result.
 - The base and layer-adjustment windows ran side by side at 2 threads each;
   the run without hold buffers ran alone at 4, so only its CPU time compares.
+
+Global route at the frozen outline
+----------------------------------
+
+The first global route of ``engine-final-3`` (commit ``ef46d0f``, 8
+threads) did not converge. After 20 of its 30 extra iterations it still had
+1,463 overflowing gcells, all but 4 of them vertical, in one band over the
+spine's window (x 84 to 115 um, y 75 to 103 um)::
+
+  violation type: Vertical congestion
+    srcs: net:clknet_0_u_spine\/u_window\/g_entry\[6\].count_clock net:clknet_0_u_spine\/u_window\/g_entry\[47\].count_clock ...
+    comment: capacity:23 usage:214 overflow:191
+
+Two causes showed in the report:
+
+- 231 gcells had a use of about 214 tracks against 23, where eight of the
+  root nets under the window's 128 clock gates met. Each root net carried
+  the tree builder's double-spacing rule.
+- The other gcells had a use of 24 to 26 against 23. Their nets are the
+  window's gated clocks and enables and the crossbar buses. The M3
+  adjustment of 0.45 from ``scripts/global_route_setup.tcl`` had taken M3's
+  derated capacity from 25.7% to 49.5% of the layer.
+
+The tree is now built with ``-apply_ndr none``, and M3 keeps the platform's
+adjustment while M2 stays at 0.60 (commit ``7b49d3c``). The next global
+route converged after two extra iterations:
+
+======================== ================= ==================
+``engine-final-3``       M3 0.45, root NDR platform M3, no NDR
+======================== ================= ==================
+extra iterations         30, not converged 2
+overflowing gcells       1,463             0
+M3 derated capacity      49.5%             25.7%
+M3 use                   not reached       34.2%
+setup after repair (SS)  not reached       +2.96 ps
+======================== ================= ==================
+
+The run also found that a second run of the tree stage in one build broke
+the scan chains (scan order record, section "Rerun of the tree stage"), so
+the engine was placed again before this route.

@@ -117,3 +117,30 @@ Not checked
 - ``signoff`` did not run with the new ``[[allow]]`` and port entries;
   ``signoff validate`` accepts both files.
 - The outline is the old one, as in the reference databases.
+
+Rerun of the tree stage
+-----------------------
+
+The reorder read the chains as stitched from ``scan_chains.rpt`` and wrote
+its own order to the same file. When the engine's tree stage ran a second
+time in one build (``engine-final-3``, after the change of the tree's
+routing rule), it took its own earlier order for the placed one. Chain 16's
+first flop was then ``entry_data[6]``, whose scan input is
+``entry_data[5]``'s output, and the entry nets of chains 16 to 19 were
+moved into the middle of the chains. The spine's four scan inputs drove
+nothing at ``4_cts``::
+
+  scan_in[16] net scan_in[16] [] bterm net scan_in[16]
+
+Since commit ``6834580`` the stitch writes ``scan_chains_stitched.rpt``,
+which the reorder reads, and the reorder alone writes ``scan_chains.rpt``.
+The reorder also stops when a chain's first flop takes its scan input from
+a flop. On the reordered report against ``3_place.odb`` it stopped as
+expected::
+
+  scan_reorder: chain 16 in .../scan_chains_stitched.rpt starts at
+    u_spine/u_ring_node/entry_data\[6\]$_DFF_P_, whose scan input comes from
+    u_spine/u_ring_node/entry_data\[5\]$_DFF_P_
+
+The engine was placed again with the new stitch. At its global route each
+of the spine's scan inputs drives a hold buffer on its chain.
