@@ -286,9 +286,35 @@ Engine
     engine_clock_tree: slice clock_slice_feeder_0    2 sinks,  0 delay buffers, slow 426.4 ps, fast 269.4 ps
     engine_clock_tree: flops clock_tap_feeder_3    268 sinks,  4 delay buffers, slow 409.2 ps, fast 260.5 ps
 
-  The engine at the frozen outline has no tree, route or sign-off yet. A
-  rerun of ``make engine-grt`` with the fixed script then started again from
-  synthesis: the slice's final stage had merged its GDS again, which wrote a
-  new date into it, and the GDS was among the view checksums. It was stopped;
-  since commit ``7f3bb6a`` the checksums leave the GDS out.
+  A rerun of ``make engine-grt`` with the fixed script then started again
+  from synthesis: the slice's final stage had merged its GDS again, which
+  wrote a new date into it, and the GDS was among the view checksums. It was
+  stopped; since commit ``7f3bb6a`` the checksums leave the GDS out.
+
+  The engine was then built again from synthesis on the views of
+  ``slice-final-5`` (commit ``ef46d0f``, 8 threads). The tree stage
+  balanced the nine groups within 17.2 ps at SS and 8.9 ps at FF (409.2 to
+  426.4 ps), with 235 lockup latches on the spine's chains and 602 hold
+  buffers after the tree. Global routing did not converge over the spine's
+  window (1,463 overflowing gcells); the cause was the tree builder's
+  spacing rule on the root nets of the 128 gated trees and the M3 layer
+  adjustment (engine routing record). With both changed (commit
+  ``7b49d3c``) and the engine placed again after the scan-order fix
+  (commit ``6834580``), global routing converged with no overflow, and the
+  flow's own estimate after its repair was setup +2.96 ps at SS with hold
+  repaired to its 10 ps margin; 182 slew misses on bus-wire values were
+  repaired (107 cells resized, 31 buffers).
+
+  Flat timing on that global route (placement-estimated parasitics, with
+  ``slice-final-5``'s netlist and SPEF, run ``flat-grt-5``): functional setup
+  -17.7 ps at SS on 5 endpoints (engine inputs ``result_ready`` and
+  ``depth_valid`` into the spine's query front and depth router, and the
+  functional scan inputs into two north-west slice flops), hold +4.1 ps at
+  FF, both shift sessions passing. The clock check passed: core clock 397.3
+  to 479.7 ps at SS (skew 82.4 ps) and 248.5 to 304.2 ps at FF (skew 55.7
+  ps), ring clock skew 42.1 and 66.0 ps.
+
+  Detailed routing took 14 min at 8 threads and 6.4 GB, against 3 h 32 min
+  and 17.5 GB for ``engine-final-2``: 4,609 violations after the first pass
+  (7,892 before), none after the eighth, 230,351 um of wire.
 
