@@ -164,3 +164,23 @@ setup after repair (SS)  not reached       +2.96 ps
 The run also found that a second run of the tree stage in one build broke
 the scan chains (scan order record, section "Rerun of the tree stage"), so
 the engine was placed again before this route.
+
+Detailed routing of the same database then took 14 min at 8 threads:
+
+======================== ===================== =====================
+run                      ``engine-final-2``    ``engine-final-3``
+======================== ===================== =====================
+outline                  first                 frozen
+hold buffers after tree  5,816                 602
+global route overflow    0                     0
+first pass violations    7,892                 4,609
+passes to none           7                     8
+elapsed, 8 threads       3 h 32 min            14 min
+peak memory              17.5 GB               6.4 GB
+wire                     232,267 um            230,351 um
+======================== ===================== =====================
+
+The chain order after the tree took most of the hold buffers out of the
+strip's south end, and the passes after the first ran in 4 min or less.
+Which of the changes (chain order, M2 adjustment, tree without the root
+rule) gave how much was not measured separately.
