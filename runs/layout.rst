@@ -255,6 +255,49 @@ Engine
   slew violation and 13 hold endpoints and inserted 12 hold buffers, and was
   routing 3,446 nets again. The engine has no routed ECO result.
 
+``slice-final-6``
+  ``slice-final-5``'s second ECO round through a third round
+  (``5_6_eco``: extraction with the cuts' resistance, port budgets measured
+  again, ``scripts/eco.tcl`` with ``ECO_DELAY_CELLS=1``), commit ``00def82``,
+  8 threads. Before its repair the round read hold -14.3 ps and setup +15.2
+  ps; the hold repair again stopped at the scan inputs (RSZ-0064, 2 hold
+  buffers elsewhere), and the delay-cell step put four BUFx2 in front of
+  three scan flops' SI pins::
+
+    eco: delay cells: u_query_surface/u_merge/merge_word[74]$_DFF_P_/SI hold 15.1 setup 11.2 after eco_delay_57771 (BUFx2_ASAP7_75t_L)
+    eco: delay cells: u_query_surface/u_merge/merge_word[120]$_DFF_P_/SI hold 4.8 setup 18.4 after eco_delay_77773 (BUFx2_ASAP7_75t_R)
+    eco: delay cells: u_query_surface/u_merge/merge_word[91]$_DFF_P_/SI hold 7.7 setup 10.6 after eco_delay_137779 (BUFx2_ASAP7_75t_L)
+    eco: delay cells: 4 inserted, 2 endpoints still under the margin
+
+  The two left under the 10 ps margin are above zero; their window is
+  narrow because each BUFx2 costs 2.5 times at SS what it gives at FF. The
+  first try of this round (commit ``ef46d0f``) stopped after 28 min of
+  detailed routing on ``the design has unrouted nets``: a delay cell that
+  was tried and taken out with ``remove_buffers`` had left the kept cell's
+  net without a guide. Trials are undone by hand since commit ``00def82``,
+  and the round stops before detailed routing when a changed net has no
+  guide (seen to stop on that net). The round's detailed routing: 2,092
+  violations after the first pass, none after the sixth. Its final SPEF is
+  extracted with the cuts' resistance (``scripts/via_resistance.tcl``), so
+  the slice's timing views changed although its LEF did not.
+
+  Signoff run ``signoff-slice-8`` stopped after its ``slack`` check, which
+  passed every item and failed only on the pending row that had nothing left
+  under it; the row was removed. Signoff run ``signoff-slice-9`` (all
+  checks, ``--record``): **SIGNOFF PASS**, 28 checks passed, not applicable
+  frozen, antenna, rebuilt, levels, faults and record::
+
+    PASS  slack        36 of 36 items passed, 164 s
+    SIGNOFF PASS oqe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  Setup +18.0 ps at SS, hold +4.6 ps at FF (``scan_in[1]`` to
+  ``merge_word[120]/SI``), 22,933 cells placed (18,050 logic cells), 58.0%
+  utilization, clock latency 222.7 ps, skew 42.0 ps, port skew 19.2 ps,
+  clock slew 34.7 ps at TT, worst slew 0.283 ns, IR drop 0.32%, power
+  10.74 mW. The scan flush passes on this netlist (4 chains, 89 lockup
+  latches), and so does the four-state simulation (``make
+  xsim-slice-final``).
+
 ``engine-final-3``
   The frozen outline (200.556 x 401.76 um) with the views of
   ``slice-final-5``, the engine's own tree (commit ``3f16d07``), the chain

@@ -16,16 +16,16 @@ oqe_engine,timed_endpoints,16593
 oqe_engine,wire_length_um,232268
 oqe_slice,bench_queries_per_kcycle,1000
 oqe_slice,bench_query_latency_cycles,10
-oqe_slice,cell_area_um2,3093.54
+oqe_slice,cell_area_um2,3094.47
 oqe_slice,core_area_um2,16155.8
 oqe_slice,die_area_um2,16759.9
 oqe_slice,excepted_endpoints,1088
 oqe_slice,exceptions,12
-oqe_slice,hold_slack_ns,-0.014929
+oqe_slice,hold_slack_ns,0.004641
 oqe_slice,max_delays_ns,4.715
 oqe_slice,period_ns,0.943
-oqe_slice,power_mw,10.7417
-oqe_slice,setup_slack_ns,0.017845
+oqe_slice,power_mw,10.7395
+oqe_slice,setup_slack_ns,0.018001
 oqe_slice,synth_cells,19412
 oqe_slice,timed_endpoints,13740
-oqe_slice,wire_length_um,165410
+oqe_slice,wire_length_um,165454
