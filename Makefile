@@ -144,31 +144,23 @@ engine-synth: $(ENGINE_AFTER)
 # VIEWS OF THE SLICE
 # The engine keeps the checksums of the slice views and netlist that it was
 # built against. When their content differs, whatever the files' dates say,
-# the engine starts again: from synthesis when the slice's LEF changed, and
-# from its routed ECO when only the timing views, netlist or SPEF changed,
-# since the engine's placement and wires depend on the LEF alone and the ECO
-# repairs against the new timing. engine-views-check fails before sign-off
-# and flat timing if the engine was built against other views.
-# The GDS is left out: each merge writes a new date into it, and the engine
-# reads it only in its final merge.
+# the engine's flow starts again from synthesis, which reads the slice's
+# timing views; engine-views-check fails before sign-off and flat timing if
+# the engine was built against others. The GDS is left out: each merge
+# writes a new date into it, and the engine reads it only in its final
+# merge.
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/oqe_slice.lef $(SLICE_VIEWS)/oqe_slice_SS.lib $(SLICE_VIEWS)/oqe_slice_TT.lib \
   $(SLICE_VIEWS)/oqe_slice_FF.lib $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/6_final.spef
 ENGINE_VIEWS_SUM := $(ENGINE_RESULTS)/slice_views.sha256
 view_sums = sha256sum $(SLICE_VIEW_FILES) | sed 's| .*/| |'
-ENGINE_ECO_RESULTS := 5_4_eco.* 5_5_eco* 5_6_eco* 5_route.odb 5_route.sdc 6_*
 
 .PHONY: engine-views engine-views-check
 engine-views:
 	$(view_sums) > $(OQE_BUILD)/slice_views.sha256.new
 	if [ -f $(ENGINE_VIEWS_SUM) ] && ! cmp -s $(OQE_BUILD)/slice_views.sha256.new $(ENGINE_VIEWS_SUM); then \
-	  if [ "$$(grep ' oqe_slice.lef$$' $(OQE_BUILD)/slice_views.sha256.new)" != "$$(grep ' oqe_slice.lef$$' $(ENGINE_VIEWS_SUM))" ]; then \
-	    echo "engine-views: the slice's LEF changed, the engine starts again from synthesis"; \
-	    rm -rf $(ENGINE_WORK)/results $(ENGINE_WORK)/logs $(ENGINE_WORK)/reports $(ENGINE_WORK)/objects; \
-	  else \
-	    echo "engine-views: the slice's timing views changed, the engine starts again from its routed ECO"; \
-	    diff $(ENGINE_VIEWS_SUM) $(OQE_BUILD)/slice_views.sha256.new || true; \
-	    cd $(ENGINE_RESULTS) && rm -f $(ENGINE_ECO_RESULTS); \
-	  fi; \
+	  echo "engine-views: the slice's views changed, the engine starts again from synthesis"; \
+	  diff $(ENGINE_VIEWS_SUM) $(OQE_BUILD)/slice_views.sha256.new || true; \
+	  rm -rf $(ENGINE_WORK)/results $(ENGINE_WORK)/logs $(ENGINE_WORK)/reports $(ENGINE_WORK)/objects; \
 	fi
 	mkdir -p $(ENGINE_RESULTS)
 	mv $(OQE_BUILD)/slice_views.sha256.new $(ENGINE_VIEWS_SUM)
@@ -203,7 +195,6 @@ engine-route: engine-grt
 	$(ENGINE_FLOW) route
 
 engine-eco: engine-route
-	$(MAKE) --no-print-directory engine-views
 	$(MAKE) --no-print-directory $(ENGINE_RESULTS)/5_6_eco.odb
 
 ENGINE_FINAL := $(OQE_BUILD)/oqe_engine/final
