@@ -1,8 +1,8 @@
 OPENROAD ?= openroad
 
 # FINAL DATABASES
-FINAL_SLICE_DB ?= build/oqe_slice/final/6_final.odb
-FINAL_ENGINE_DB ?= build/oqe_engine/final/6_final.odb
+FINAL_SLICE_DB ?= $(OQE_BUILD)/oqe_slice/final/6_final.odb
+FINAL_ENGINE_DB ?= $(OQE_BUILD)/oqe_engine/final/6_final.odb
 SLICE_SIGNOFF_CONFIG ?= signoff/oqe_slice.toml
 
 # OWN CHECKS
