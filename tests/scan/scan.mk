@@ -8,8 +8,8 @@ IVERILOG ?= iverilog
 VVP ?= vvp
 VERILATOR ?= verilator
 
-SCAN_SLICE_DB ?= build/oqe_slice/final/6_final.odb
-SCAN_ENGINE_DB ?= build/oqe_engine/final/6_final.odb
+SCAN_SLICE_DB ?= $(OQE_BUILD)/oqe_slice/final/6_final.odb
+SCAN_ENGINE_DB ?= $(OQE_BUILD)/oqe_engine/final/6_final.odb
 
 # Chain reports of the stitching
 SCAN_SLICE_REPORT ?= $(OQE_BUILD)/flow/oqe_slice/reports/asap7/oqe_slice/base/scan_chains.rpt
