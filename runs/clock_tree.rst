@@ -224,3 +224,30 @@ What went unchecked or stays open
 - The SRAM clocks lead their drivers by the slice's own tree alone, 34.5 to
   69.5 ps at SS and 19.4 to 39.8 ps at FF (``flat-routed-1``: 34.0 to 69.5 and
   18.9 to 39.8 ps). The top tree does not change that.
+
+Routed at the frozen outline: ``flat-routed-2``
+-----------------------------------------------
+
+The tree of ``engine-final-4`` routed and extracted with ``slice-final-6``
+(``make clock-insertion``, midway arrivals in ps):
+
+============================ ================= =================
+figure                       SS                FF
+============================ ================= =================
+spine flops and latches      399.6-466.3       257.8-300.4
+slice NW flops               420.2-477.0       267.6-305.8
+slice NE flops               419.7-476.4       267.1-305.2
+slice SW flops               431.2-487.8       274.1-313.0
+slice SE flops               432.1-488.7       275.1-314.0
+SRAM clock pins              393.0-421.0       249.2-261.9
+skew                         **95.7**          **64.8**
+latest sink                  488.7             314.0
+ring_clk skew                40.3              31.9
+============================ ================= =================
+
+**CLOCK INSERTION PASS** at both corners, against 143.9 and 102.0 ps of
+skew and a latest sink of 549.8 ps in ``flat-routed-1``. The margin at SS
+is 4.3 ps: the south slices now arrive about 12 ps after the north ones,
+and the spine's lockup latches and gated registers spread the spine over
+67 ps. The engine's sign-off of the same tree passes port skew and clock
+slew (``signoff-engine-2``).

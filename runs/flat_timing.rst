@@ -385,3 +385,68 @@ Notes
   counted on the slice's side.
 - ``flat-grt-1`` and ``flat-grt-2`` read the flow's extracted slice SPEF
   (``6_final.spef``) with its name map: every loaded driver had parasitics.
+
+Routed data: ``flat-routed-2``
+-----------------------------
+
+Both levels at the frozen outline, routed and extracted with the cuts'
+resistance: the engine of ``engine-final-4`` and the slice of
+``slice-final-6``, each with its flow's ``6_final.v`` and ``6_final.spef``,
+``engine-views-check`` passing before the sessions, six sessions side by
+side at one thread (``make -k -j6 flat-timing clock-insertion``). Every
+session reported 1,361 drivers without a load, no loaded driver without
+parasitics and no unconstrained endpoint. Times in ps:
+
+=========== ========= ========== ========= ==========
+session     setup WNS setup TNS  hold WNS  hold TNS
+=========== ========= ========== ========= ==========
+func SS     -8.8      -15.4      +20.7     0
+func FF     +171.6    0          +7.4      0
+shift SS    +770.8    0          +20.7     0
+shift FF    +854.2    0          +7.4      0
+=========== ========= ========== ========= ==========
+
+**FLAT TIMING FAIL** in ``func`` at SS, on two endpoints; the other three
+sessions pass, and the clock check passes at both corners (clock tree
+record). Against ``flat-routed-1`` the hold misses and the crossbar's hold
+are gone, and setup on the functional scan inputs went from -174.2 to -8.8.
+
+The two endpoints are first flops of north slices' chains, from
+``scan_in[5]`` to ``u_slice_ne``'s ``merge_word[120]`` (-8.8) and from
+``scan_in[3]`` to ``u_slice_nw``'s ``merge_word[91]`` (-6.6). The next path
+is ``depth_valid`` into the spine's depth router (0.0). ``make
+flat-budgets`` shows the cause as a budget overrun at the slice's port::
+
+  interface   dir clock    |     max  budget  margin worst         setup
+  scan        inp core_clk |   631.7   620.0   -11.7 u_slice_nw     -8.8
+
+The scan inputs enter at the south edge, as the first floorplan puts them,
+and reach the north slices' chain inputs over about 206 um of wire behind
+the port buffer. At the slice pin the engine's own session reads a slew of
+about 300 ps and 83 ps of slack, because the slice's timing model takes the
+pin as its start; flat timing runs the slow edge through the slice's first
+hold buffers and reads the path 92 ps worse. The engine's ECO therefore
+never saw the miss. The ports stay where the first floorplan puts them.
+
+Two probes on ``engine-final-4``'s final database, timed flat on placement
+estimates (``make flat-export``, then ``flat-timing-func_SS``; the same
+database without change reads -21.5 ps, TNS -122.0 ps there), put BUFx12f
+repeaters on the wires from the ports to the slices' chain inputs and sized
+the buffers on the way (not hold buffers) to BUFx12f:
+
+======================================== ========= ========= ===============================
+probe                                    WNS (ps)  TNS (ps)  worst endpoint
+======================================== ========= ========= ===============================
+no change                                -21.5     -122.0    ``u_slice_nw`` ``merge_word[91]``
+last stage cut every 100 um, sized       -12.2     -59.4     ``u_slice_nw`` ``merge_word[91]``
+every stage cut every 70 um, sized       -31.3     -114.4    ``u_slice_nw`` ``merge_word[74]``
+======================================== ========= ========= ===============================
+
+The first took the slew at ``u_slice_ne/scan_in[1]`` from 300 to 47 ps and
+cleared the north-east slice's inputs; the second cut the north-west
+slice's inputs into more pieces, and their added buffer delay outweighed
+the wire. Neither is in the flow. Since the engine's own view misses these
+paths because it reads the slice's pins with slews far beyond the ones its
+timing model was written for, the next step is a slew limit on the slices'
+input pins in the engine's repair, judged by flat timing at global route.
+``flat-routed-2`` stands as the last flat result.

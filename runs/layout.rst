@@ -361,3 +361,33 @@ Engine
   and 17.5 GB for ``engine-final-2``: 4,609 violations after the first pass
   (7,892 before), none after the eighth, 230,351 um of wire.
 
+``engine-final-4``
+  The frozen outline with the views of ``slice-final-6``, commit ``00def82``
+  for the flow and ECO scripts, 8 threads. The new views were copied into
+  the build of ``engine-final-3`` after its route; the engine's view
+  checksums then took its ECO results out, and the flow's own date rules
+  ran the engine again from synthesis, which reads the slice's timing
+  views. From synthesis to the final GDS it took 64 min: placement 7 min,
+  the tree stage 4 min, global routing 5 min, detailed routing 14 min
+  (0 violations), the three ECO rounds 35 min, the final stages 4 min.
+
+  The tree balanced the nine groups within 19.0 ps at SS (407.9 to 426.9
+  ps) and 10.0 ps at FF; 245 lockup latches on the spine's chains, 592 hold
+  buffers after the tree; global routing converged after two extra
+  iterations with no overflow. The ECO rounds read, before their repairs:
+
+  ===== ================= ============== ============= ======================
+  round parasitics        hold before    setup before  changes
+  ===== ================= ============== ============= ======================
+  1     global route      +10.1 ps       +5.1 ps       12 cells resized
+  2     extracted         -1.5 ps        -0.8 ps       1 hold buffer, resizing
+  3     extracted         +8.7 ps        +10.9 ps      2 hold buffers, no delay cell
+  ===== ================= ============== ============= ======================
+
+  Scan flush of this netlist with ``slice-final-6``'s: 20 chains, 3,408
+  spine flops and 245 lockup latches, every chain passing. Four-state
+  simulation on both final netlists passes (``make xsim-engine-final``), and
+  so do the own layout checks (SLVT 12.8% in the spine, 22.6% over the
+  engine; feed points on all four slice copies; floorplan and scan).
+  Flat timing on this engine with ``slice-final-6`` is ``flat-routed-2``
+  (flat timing record).
