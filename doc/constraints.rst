@@ -212,14 +212,14 @@ register clock. The slice's scan inputs take the earliest arrival that this
 delivers at the slice's pins, counted from the slice's mean register clock
 in each placement, at FF:
 
-============== ========================================= ======== =========
-figure         source                                    core     ring
-============== ========================================= ======== =========
+============== ========================================== ======== =========
+figure         source                                     core     ring
+============== ========================================== ======== =========
 flat timing    ``flat-routed-1``, ``shift`` at FF         +14.9 SW +6.4 SE
 engine layout  ``engine-final-2`` with the slice views    +6.7 SE  +2.1 SE
                of ``slice-final-3``
 budget         rounded down                               0        0
-============== ========================================= ======== =========
+============== ========================================== ======== =========
 
 The engine-layout row is the earliest data at the pins of ``u_slice_se``
 (273.9 ps for the core chains, 200.0 ps for the ring chain) less the early
@@ -267,42 +267,44 @@ more than any placement, it stands, so that the spine keeps the margin that
 the first budgets gave it. The shift mode takes the same ``-min`` values; its
 ``-max`` budgets were all met with over 178 ps to spare and stand.
 
-Times in ps. "Asked" is the worst placement's figure, "slack" the worst
-instance's flat slack through that interface (setup at SS, hold at FF, both
-in ``func``), and the last column the placement that asks most.
+Times in ps. "Asked" is the worst placement's figure in ``flat-routed-1``,
+"slack" the worst instance's flat slack through that interface in the last
+flat run of both levels (``flat-routed-2``: ``engine-final-4`` with
+``slice-final-6``; setup at SS, hold at FF, both in ``func``), and the last
+column the placement that asked most.
 
-=================== ==== ================ ================ =============== =============== ====================
-interface           dir  before -max/-min asked -max/-min  after -max/-min flat setup/hold worst -max, -min
-=================== ==== ================ ================ =============== =============== ====================
-depth               in   440 / -20        472.9 / -24.4    **475 / -25**   +22.3 / +13.2   SW, NE
-``depth_written``   out  400 / -60        193.3 / +35.3    400 / -60       +482.9 / +102.2 NW, SW
-query               in   400 / -20        455.9 / +67.2    **460** / -20   +39.2 / +114.9  NW, SW
-count               out  360 / -60        238.7 / -54.6    360 / -60       +432.3 / +12.2  NW, SE
-crossbar            in   280 / +10        453.4 / -14.1    **455 / -15**   +17.8 / **-7.9** SW, NE
-crossbar            out  240 / -30        308.8 / -8.1     **310** / -30   +376.4 / +31.3  SW, SW
-``xbar_in_ready``   out  700 / -30        598.7 / +77.0    700 / -30       +122.0 / +84.1  SE, NE
-pass control        in   290 / +10        336.8 / +46.8    **340** / +10   +341.9 / +65.6  NW, SW
-pass control        out  250 / -30        136.9 / -14.1    250 / -30       +617.1 / +20.3  SW, SE
-ring                in   1600 / -10       468.1 / +39.1    1600 / -10      +3021.6 / +67.5 SE, SE
-ring                out  1600 / -50       730.2 / -13.6    1600 / -50      +3021.6 / +44.5 NE, SE
-``core_rst_n``      in   420 / -20        378.5 / +86.5    420 / -20       +280.4 / +133.9 NW, SE
-scan, core chains   in   425 / -50        617.6 / +14.9    **620** / -50   **-174.2** / +70 NE, SW
-scan, ring chain    in   425 / -50        594.3 / +6.4     **595** / -50   **-174.2** / +70 NW, SE
-scan, core chains   out  375 / -50        596.3 / +14.2    **600** / -50   +67.6 / +60.7   NW, SE
-scan, ring chain    out  375 / -50        597.0 / +33.4    **600** / -50   +67.6 / +60.7   NE, SE
-=================== ==== ================ ================ =============== =============== ====================
+=================== ==== ================ ================ =============== ================ ====================
+interface           dir  before -max/-min asked -max/-min  after -max/-min flat setup/hold  worst -max, -min
+=================== ==== ================ ================ =============== ================ ====================
+depth               in   440 / -20        472.9 / -24.4    **475 / -25**   +164.0 / +66.0   SW, NE
+``depth_written``   out  400 / -60        193.3 / +35.3    400 / -60       +457.9 / +101.5  NW, SW
+query               in   400 / -20        455.9 / +67.2    **460** / -20   +195.8 / +69.5   NW, SW
+count               out  360 / -60        238.7 / -54.6    360 / -60       +468.0 / +53.7   NW, SE
+crossbar            in   280 / +10        453.4 / -14.1    **455 / -15**   +280.7 / +72.3   SW, NE
+crossbar            out  240 / -30        308.8 / -8.1     **310** / -30   +461.7 / +60.1   SW, SW
+``xbar_in_ready``   out  700 / -30        598.7 / +77.0    700 / -30       +232.5 / +103.9  SE, NE
+pass control        in   290 / +10        336.8 / +46.8    **340** / +10   +525.6 / +94.4   NW, SW
+pass control        out  250 / -30        136.9 / -14.1    250 / -30       +622.1 / +28.2   SW, SE
+ring                in   1600 / -10       468.1 / +39.1    1600 / -10      +3051.4 / +69.2  SE, SE
+ring                out  1600 / -50       730.2 / -13.6    1600 / -50      +3051.4 / +32.1  NE, SE
+``core_rst_n``      in   420 / -20        378.5 / +86.5    420 / -20       +434.5 / +117.2  NW, SE
+scan, core chains   in   425 / -50        617.6 / +14.9    **620** / -50   **-8.8** / +38.2 NE, SW
+scan, ring chain    in   425 / -50        594.3 / +6.4     **595** / -50   **-8.8** / +38.2 NW, SE
+scan, core chains   out  375 / -50        596.3 / +14.2    **600** / -50   +106.7 / +94.2   NW, SE
+scan, ring chain    out  375 / -50        597.0 / +33.4    **600** / -50   +106.7 / +94.2   NE, SE
+=================== ==== ================ ================ =============== ================ ====================
 
 Bold figures changed, or miss. Crossbar inputs include ``xbar_out_ready``;
 depth inputs are ``depth_valid``, ``depth_clear``, ``depth_index`` and
 ``depth_tiles``. ``slice_id``, ``scan_enable`` and ``test_mode`` are
 unchanged. The scan figures of the ``func`` mode come from the engine's
-functional constraints, which give its scan ports the default budgets: the
-slice's chain inputs take them through about 500 ps of hold buffers, hence
-the miss. Two interfaces miss in the flat timing itself: the crossbar
-inputs' hold (-7.9 ps, spine crossbar registers into the slices' merge skid
-registers) and the functional scan inputs' setup (-174.2 ps). The slice as
-built meets the first set, not the revised one, on these two; the next pass
-of the slice is built against the revised set.
+functional constraints, which give its scan ports the default budgets. In
+``flat-routed-1`` the slice's chain inputs took them through about 500 ps of
+hold buffers and missed by 174.2 ps, and the crossbar inputs' hold missed by
+7.9 ps. Both levels are now built against the revised set, and in
+``flat-routed-2`` only the functional scan inputs of the north slices miss,
+by 8.8 ps: they arrive 11.7 ps after the 620 ps budget, over about 206 um of
+wire from the engine's south edge (flat timing record).
 
 What was checked
 ~~~~~~~~~~~~~~~~
