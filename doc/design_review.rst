@@ -139,7 +139,12 @@ First round
        inputs' setup by 174.2 ps, and the core clock's skew across both
        levels is 143.9 ps at SS against 100 ps, three times the 50 ps that
        the budgets assume. The budget table before and after the revision is
-       in the constraints document, section "Revision from flat timing"
+       in the constraints document, section "Revision from flat timing".
+       Both levels were then built against the revised set; run
+       ``flat-routed-2`` (``engine-final-4`` with ``slice-final-6``, commit
+       ``00def82``): every interface's hold holds at FF (depth inputs +66.0
+       ps, crossbar inputs +72.3 ps), skew 95.7 ps at SS, and only the north
+       slices' functional scan inputs miss setup, by 8.8 ps
    * - R11
      - A 50 ps hold on 1,056 SRAM inputs a slice needs about 5,300 hold
        buffers, a fifth of the slice's cells.
