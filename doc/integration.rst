@@ -10,11 +10,9 @@ notes say what the chip must provide at the engine's edge and what it may
 expect there.
 
 The outline is frozen at 200.556 x 401.76 um for the engine and 85.266 x
-196.56 um for each slice. The layouts measured so far still have the outline
-fixed from the first synthesis (engine 196.452 x 401.76 um, slice 83.214 x
-196.56 um). Every measured figure stands in the table of section
-`Measured figures`_ with its run, so that the runs at the frozen outline
-replace them in one place.
+196.56 um for each slice. Every measured figure stands in the table of
+section `Measured figures`_ with its run, all of them from the layouts at
+the frozen outline (``slice-final-6`` and ``engine-final-4``).
 
 Hand-off views
 --------------
@@ -66,9 +64,8 @@ the M5 track grid (0.048 um pitch, offset 0.012 um), and lies on the north or
 south edge within the spine's strip, between the slice pairs. Each group
 spreads its pins evenly over its part of the strip in name order. The
 positions below are those of the pin script at the frozen outline, where the
-strip runs from x = 86.266 um and is 28.024 um wide. In the layouts of the
-first outline every pin lies about 2.05 um further west, and the LEF of the
-hand-off is the reference.
+strip runs from x = 86.266 um and is 28.024 um wide. The LEF of the hand-off
+is the reference.
 
 ====== ============================================= ====== ===================
 edge   ports                                         pins   x (um)
@@ -187,10 +184,11 @@ flops returns its input inverted.
 ============================= =========== ============ =============================
 
 Slice ``s`` is 0 for NW, 1 for NE, 2 for SW and 3 for SE. The lengths are
-those of the stitching reports of ``slice-final-3`` and ``engine-final-2``
-(first outline). Chains are stitched by location after placement, so the
-layouts at the frozen outline will give other lengths, and the hand-off's
-netlist is the reference.
+those of ``slice-final-6`` and ``engine-final-4``, and the hand-off's
+netlist is the reference. After the clock tree the chains are ordered again
+along its leaves, with a lockup latch (``DLLx1_ASAP7_75t_R``) where a chain
+passes to a leaf that its hold check cannot wait for: 89 in each slice and
+245 in the spine. A latch adds no shift cycle.
 
 - In the chip each pair of bits goes to a tester channel, or chains are
   joined into longer ones. Join only chains of one clock, or put a lockup
@@ -200,8 +198,7 @@ netlist is the reference.
   10 ns. The shift constraints give every port 3 ns of the 10 ns cycle on
   each side (``constraints/oqe_engine.shift.sdc``), counted from the mean
   arrival of the chain's own clock.
-- The longest chain sets the shift length, 1,117 cycles or 11.17 us at 10 ns
-  on the first outline.
+- The longest chain sets the shift length, 1,117 cycles or 11.17 us at 10 ns.
 - ``test_mode`` opens every clock gate and takes both resets around their
   synchronizers. The tester moves ``core_rst_n`` and ``ring_rst_n`` only
   while the clocks are stopped.
@@ -271,9 +268,8 @@ the core until the pass ends, and the handshake holds the offers.
 Measured figures
 ----------------
 
-Every figure below comes from a layout at the first outline and will be
-replaced by the runs at the frozen outline. Those marked *estimate* rest on
-the SRAM's typical-only model.
+Every figure below comes from the layouts at the frozen outline. Those marked
+*estimate* rest on the SRAM's typical-only model.
 
 .. list-table::
    :header-rows: 1
@@ -283,48 +279,51 @@ the SRAM's typical-only model.
      - value
      - run
    * - ``core_clk`` insertion to every flop and SRAM of both levels, SS
-     - 406.0 to 549.8 ps, mean 484.7 (limit 595)
-     - ``flat-routed-1``
+     - 393.0 to 488.7 ps, mean 441.3 (limit 595)
+     - ``flat-routed-2``
    * - the same at FF
-     - 254.6 to 356.6 ps, mean 311.7
-     - ``flat-routed-1``
+     - 249.2 to 314.0 ps, mean 279.8
+     - ``flat-routed-2``
    * - ``ring_clk`` insertion, SS and FF
-     - 330.6 to 367.2 ps, mean 342.3; 208.2 to 232.9 ps, mean 218.3
-     - ``flat-routed-1``
+     - 335.4 to 375.7 ps, mean 345.0; 206.7 to 238.6 ps, mean 215.6
+     - ``flat-routed-2``
    * - ``core_clk`` skew across both levels, SS and FF
-     - 143.9 ps and 102.0 ps (limit 100, open)
-     - ``flat-routed-1``
-   * - spine flops, ``core_clk`` at SS
-     - 442.9 to 549.8 ps
-     - ``flat-routed-1``
+     - 95.7 ps and 64.8 ps (limit 100)
+     - ``flat-routed-2``
+   * - spine flops and latches, ``core_clk`` at SS
+     - 399.6 to 466.3 ps, mean 427.4
+     - ``flat-routed-2``
    * - slice flops, ``core_clk`` at SS, mean of each placement
-     - 459.1 (SW), 466.4 (SE), 488.2 (NW), 490.6 (NE) ps
-     - ``flat-routed-1``
+     - 440.3 (NE), 440.8 (NW), 451.8 (SW), 452.7 (SE) ps
+     - ``flat-routed-2``
    * - slice's own tree, ``core_clk`` latency at its port registers, SS
-     - 229 ps, with the port driven by ``BUFx4_ASAP7_75t_R``
-     - ``signoff-slice-5`` (layout ``slice-final-3``)
+     - 222.7 ps, with the port driven by ``BUFx4_ASAP7_75t_R``
+     - ``signoff-slice-9`` (layout ``slice-final-6``)
    * - engine's tree up to the slices' clock pins, ``core_clk`` at SS
-     - about 230 to 260 ps, the slice flops' means less the slice's own 229 ps
-     - ``flat-routed-1``, ``signoff-slice-5``
+     - about 218 to 230 ps, the slice flops' means less the slice's own 222.7 ps
+     - ``flat-routed-2``, ``signoff-slice-9``
    * - engine's clock latency at its port registers, ``core_clk`` at SS
-     - 509.5 ps; port skew 50.8 ps (limit 47.15, open)
-     - ``signoff-engine-1`` (layout ``engine-final-2``)
+     - 427.4 ps; port skew 27.8 ps (limit 47.15)
+     - ``signoff-engine-4`` (layout ``engine-final-4``)
    * - static IR drop, slice
-     - 0.48% (3.0 mV) of its 1.0%, *estimate*
-     - ``signoff-slice-5``
+     - 0.32% (2.0 mV) of its 1.0%, *estimate*
+     - ``signoff-slice-9``
    * - static IR drop, engine
-     - 1.14% (7.2 mV) of its 2.0%, *estimate*
-     - ``signoff-engine-1``
+     - 0.81% (5.1 mV) of its 2.0%, *estimate*
+     - ``signoff-engine-4``
    * - feed points of the engine
      - 45 a net on M9, 43.2 um apart
-     - ``signoff-engine-1``
+     - ``signoff-engine-4``
    * - power at SS, ``workload`` bench run
-     - 48.3 mW, of which each slice 10.68 mW and its four SRAMs 4.84 mW, *estimate*
-     - ``signoff-engine-1``, ``signoff-slice-5``
+     - 48.1 mW, of which the spine 5.17 mW and each slice 10.74 mW and its four SRAMs 4.83 mW, *estimate*
+     - ``signoff-engine-4``, ``signoff-slice-9``
    * - scan chain lengths
      - see section `Scan`_
-     - ``slice-final-3``, ``engine-final-2``
+     - ``slice-final-6``, ``engine-final-4``
 
-The engine is not signed off. Its misses stand in ``signoff/pending`` with
-their figures, and the flat timing across both levels misses the core
-clock's skew and a few paths (run ``flat-routed-1``).
+The slice gives SIGNOFF PASS, and the engine every check but ``levels``
+(run ``signoff-engine-4``). Flat timing across both levels misses
+functional setup at SS by 8.8 ps on two chain inputs of the north slices
+(run ``flat-routed-2``); the chip holds ``scan_enable`` at 0 outside test,
+so those paths carry no functional data, but the engine is not signed off
+as a whole until they are met.

@@ -250,4 +250,4 @@ skew and a latest sink of 549.8 ps in ``flat-routed-1``. The margin at SS
 is 4.3 ps: the south slices now arrive about 12 ps after the north ones,
 and the spine's lockup latches and gated registers spread the spine over
 67 ps. The engine's sign-off of the same tree passes port skew and clock
-slew (``signoff-engine-2``).
+slew (``signoff-engine-4``).

@@ -449,4 +449,7 @@ the wire. Neither is in the flow. Since the engine's own view misses these
 paths because it reads the slice's pins with slews far beyond the ones its
 timing model was written for, the next step is a slew limit on the slices'
 input pins in the engine's repair, judged by flat timing at global route.
+The SDC cannot give it (``set_max_transition`` on the instance pins stops
+with STA-0100 in OpenROAD), so the limit has to come with the slice's
+timing views as a pin attribute.
 ``flat-routed-2`` stands as the last flat result.

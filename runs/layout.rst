@@ -391,3 +391,27 @@ Engine
   engine; feed points on all four slice copies; floorplan and scan).
   Flat timing on this engine with ``slice-final-6`` is ``flat-routed-2``
   (flat timing record).
+
+  Signoff run ``signoff-engine-2`` stopped after the timing checks, which
+  passed every item and failed only on the five pending rows of
+  ``signoff-engine-1``: nothing was left under any of them (crossbar slew,
+  functional scan-input setup, hold in the window, port skew, clock-pin
+  slew). The rows were removed. Signoff run ``signoff-engine-3`` (all
+  checks, ``--record``) then passed 28 checks and failed only ``levels``::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail oqe_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+  The engine holds the slice's GDS as it was merged at 05:31, while
+  ``signoff-slice-9`` judged the GDS that the slice's final stage merged
+  again at 05:52 (``make signoff-slice`` runs the final stage, and each
+  merge writes a new date). The slice was signed off once more on the very
+  files the engine reads (``signoff-slice-10``, ``-D build`` of the engine's
+  build), and the engine after it (``signoff-engine-4``). In one ``make
+  signoff`` both final stages run once, so the two levels hold one GDS.
+  Figures of ``signoff-engine-3``: setup +13.3 ps at SS (``depth_valid`` to
+  ``in_flight[2]``), hold +10.3 ps at FF, worst slew 0.290 ns, clock slew
+  27.1 ps at TT, port skew 27.8 ps, clock latency 427.4 ps at the port
+  registers, IR drop 0.81% (5.1 mV), spine power 5.17 mW, 13,863 cells
+  placed, DRC, LVS by pin tracing and routing clean.
+

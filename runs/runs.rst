@@ -27,7 +27,9 @@ run                          level  stage        WNS (ps)  TNS (ps) hold    over
 ``engine-clock-1``           engine global route +2.4      not run  not run none       not run 196.452 x 401.76       see (b)
 ``slice-final-4``            slice  routed, ECO2 +13.3     0        -16.3   none       0       85.266 x 196.56        22,928
 ``slice-final-5``            slice  routed, ECO2 +17.8     0        -14.9   none       0       85.266 x 196.56        22,926
-``engine-final-3``           engine placed       not run   not run  not run not run    not run 200.556 x 401.76       not run
+``engine-final-3``           engine routed       +3.0 (c)  0 (c)    not run none       0       200.556 x 401.76       see (c)
+``slice-final-6``            slice  routed, ECO3 +18.0     0        +4.6    none       0       85.266 x 196.56        22,933
+``engine-final-4``           engine routed, ECO3 +13.3     0        +10.3   none       0       200.556 x 401.76       13,863
 ============================ ====== ============ ========= ======== ======= ========== ======= ====================== ======
 
 Inputs of each run:
@@ -50,9 +52,21 @@ Inputs of each run:
   ``signoff-slice-6`` (``layout.rst``).
 - ``slice-final-5``: ``slice-final-4`` from its first ECO round, with the
   second round of commit ``0f7c60f``; sign-off ``signoff-slice-7``.
-- ``engine-final-3``: the frozen outline with ``slice-final-5``'s views,
-  commit ``39913c5``, 8 threads; stopped in the clock tree stage
+- ``engine-final-3`` (c): the frozen outline with ``slice-final-5``'s views,
+  8 threads; first stopped in the clock tree stage (commit ``39913c5``), then
+  from synthesis with commit ``ef46d0f`` and, after the tree and scan-order
+  fixes, placed again with commit ``6834580``, routed in 14 min with no
+  violations. The setup figure is the flow's own after its repair at global
+  route; the run had no ECO or sign-off, since ``slice-final-6``'s views
+  replaced its inputs. Flat timing at its global route is ``flat-grt-5``
   (``layout.rst``).
+- ``slice-final-6``: ``slice-final-5``'s second ECO round through a third
+  round with delay cells, commit ``00def82``, 8 threads; sign-off
+  ``signoff-slice-9``, SIGNOFF PASS (``layout.rst``).
+- ``engine-final-4``: the frozen outline with ``slice-final-6``'s views,
+  commit ``00def82``, 8 threads, from synthesis to GDS in 64 min with three
+  ECO rounds; sign-off ``signoff-engine-4``; flat timing with
+  ``slice-final-6`` is ``flat-routed-2`` (``layout.rst``, ``flat_timing.rst``).
 
 - ``slice-place-ct32``: the RTL of the first integration with
   ``COMPARE_TILES`` of 32, 8 threads. First synthesis 17,161 cells (2,295 um2

@@ -1,19 +1,19 @@
 name,figure,value
 oqe_engine,bench_queries_per_kcycle,1000
 oqe_engine,bench_query_latency_cycles,10
-oqe_engine,cell_area_um2,2780.83
-oqe_engine,core_area_um2,78077.9
-oqe_engine,die_area_um2,78926.6
+oqe_engine,cell_area_um2,2462.14
+oqe_engine,core_area_um2,79709
+oqe_engine,die_area_um2,80575.4
 oqe_engine,excepted_endpoints,722
 oqe_engine,exceptions,12
-oqe_engine,hold_slack_ns,-0.00369
+oqe_engine,hold_slack_ns,0.010259
 oqe_engine,max_delays_ns,10.943
 oqe_engine,period_ns,0.943
-oqe_engine,power_mw,48.334
-oqe_engine,setup_slack_ns,-0.091566
+oqe_engine,power_mw,5.17092
+oqe_engine,setup_slack_ns,0.013256
 oqe_engine,synth_cells,12177
-oqe_engine,timed_endpoints,16593
-oqe_engine,wire_length_um,232268
+oqe_engine,timed_endpoints,17083
+oqe_engine,wire_length_um,230984
 oqe_slice,bench_queries_per_kcycle,1000
 oqe_slice,bench_query_latency_cycles,10
 oqe_slice,cell_area_um2,3094.47
