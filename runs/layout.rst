@@ -406,9 +406,15 @@ Engine
   ``signoff-slice-9`` judged the GDS that the slice's final stage merged
   again at 05:52 (``make signoff-slice`` runs the final stage, and each
   merge writes a new date). The slice was signed off once more on the very
-  files the engine reads (``signoff-slice-10``, ``-D build`` of the engine's
-  build), and the engine after it (``signoff-engine-4``). In one ``make
-  signoff`` both final stages run once, so the two levels hold one GDS.
+  files the engine reads (``signoff-slice-10``: SIGNOFF PASS, with ``-D
+  build`` naming the engine's build folder), and the engine after it
+  (``signoff-engine-4``): again 28 checks passed and ``levels`` failed with
+  the same line. A run whose build folder lies outside the checkout records
+  no build inputs in its report (``signoff-slice-10`` lists 28 inputs, none
+  of them the GDS, where ``signoff-slice-9`` lists 31), so ``levels`` cannot
+  match it to the engine's GDS. The next runs take the engine's build folder
+  as the checkout's own ``build`` link. In one ``make signoff`` both final
+  stages run once, so the two levels hold one GDS.
   Figures of ``signoff-engine-3``: setup +13.3 ps at SS (``depth_valid`` to
   ``in_flight[2]``), hold +10.3 ps at FF, worst slew 0.290 ns, clock slew
   27.1 ps at TT, port skew 27.8 ps, clock latency 427.4 ps at the port
