@@ -322,7 +322,7 @@ Every figure below comes from the layouts at the frozen outline. Those marked
      - ``slice-final-6``, ``engine-final-4``
 
 The slice gives SIGNOFF PASS, and the engine every check but ``levels``
-(run ``signoff-engine-4``). Flat timing across both levels misses
+(run ``signoff-engine-5``). Flat timing across both levels misses
 functional setup at SS by 8.8 ps on two chain inputs of the north slices
 (run ``flat-routed-2``); the chip holds ``scan_enable`` at 0 outside test,
 so those paths carry no functional data, but the engine is not signed off

@@ -421,3 +421,15 @@ Engine
   registers, IR drop 0.81% (5.1 mV), spine power 5.17 mW, 13,863 cells
   placed, DRC, LVS by pin tracing and routing clean.
 
+  With the checkout's ``build`` link on the engine's build folder, the
+  slice's ``signoff-slice-11`` (SIGNOFF PASS, 28 checks; its report now lists
+  the GDS that the engine holds) and the engine's ``signoff-engine-5`` ran
+  side by side. The engine again passed 28 checks and failed ``levels``,
+  which it judged before the slice's run had written its report. Run alone
+  afterwards, the check passes::
+
+    PASS  levels       1 of 1 items passed, 3 s
+    SIGNOFF PARTIAL oqe_engine (not signed off): 1 passed; not run: lock, design, ...
+
+  A full engine run after the slice's was not made in this pass.
+

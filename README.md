@@ -40,14 +40,18 @@ commit `00def82`.
   stops, which took the last hold misses (three functional scan inputs at
   FF, -14.9 ps in `signoff-slice-7`) to +4.6 ps.
 - **Engine** (run `engine-final-4`, with the views of `slice-final-6`,
-  signoff runs `signoff-engine-3` and `signoff-engine-4`): **SIGNOFF FAIL**
+  signoff runs `signoff-engine-3` to `signoff-engine-5`): **SIGNOFF FAIL**
   on `levels` alone, 28 checks passed in both modes. The five pending rows
   of the first outline's engine (`signoff-engine-1`) are gone; each was
   fixed at its cause (table below). `levels` finds no sign-off of the slice
   on the GDS that the engine holds: `signoff-slice-9` judged a GDS merged
   again later (new date inside), and `signoff-slice-10`, on the engine's
   build folder given by `-D build` outside the checkout, recorded no build
-  inputs. Runs on the checkout's own `build` link are the fix (next step).
+  inputs. With the checkout's `build` link on the engine's build, the slice
+  passed again (`signoff-slice-11`, recording the GDS), but the engine's
+  `signoff-engine-5` ran beside it and judged `levels` before the slice's
+  report existed. `signoff run --only levels` afterwards passes; a full
+  engine run after the slice's is the next step.
 - **Flat timing across both levels** (run `flat-routed-2`, routed and
   extracted): three of four sessions pass; `func` at SS fails with -8.8 ps
   on two endpoints, the functional scan inputs of two north slices, which
@@ -70,7 +74,7 @@ Closure work, each class with its run record:
 
 ## Targets and results
 
-| target | limit | slice (`slice-final-6`, `signoff-slice-10`) | engine (`engine-final-4`, `signoff-engine-4`, FAIL on `levels` only) | both levels flat (`flat-routed-2`) |
+| target | limit | slice (`slice-final-6`, `signoff-slice-11`) | engine (`engine-final-4`, `signoff-engine-5`, FAIL on `levels` only) | both levels flat (`flat-routed-2`) |
 |---|---|---|---|---|
 | setup slack, 943 ps at SS, 5% OCV, 30 ps uncertainty | at least 0 | +18.0 ps | +13.3 ps | **-8.8 ps** in `func` on 2 scan inputs (open); `shift` +770.8 ps |
 | hold slack | at least 0 | +4.6 ps at FF | +10.3 ps at FF | +7.4 ps at FF, +20.7 ps at SS |
@@ -99,8 +103,8 @@ Closed:
 - RTL freeze (commit `d4f2b8c`) and the frozen outlines of the lock's goals,
   met at both levels;
 - both levels at the frozen outline to GDS with three routed ECO rounds each;
-  the slice signed off in both modes (`signoff-slice-10`), the engine passing
-  every check in both modes but `levels` (`signoff-engine-4`), and built
+  the slice signed off in both modes (`signoff-slice-11`), the engine passing
+  every check in both modes but `levels` (`signoff-engine-5`), and built
   against the very slice views that flat timing reads;
 - the engine's top clock tree by script, chain order after the tree with
   lockup latches, the crossbar slew repair on bus-wire values, the routed
@@ -116,8 +120,10 @@ Closed:
   slice's own ports (`make slice-ports`).
 
 Open, with the reason and the next step:
-- the engine's `levels` check: the slice's sign-off must run on the GDS that
-  the engine holds, from the checkout's own `build` (`runs/layout.rst`);
+- the engine's `levels` check in a full run: it passes alone
+  (`signoff run --only levels` after `signoff-slice-11`), and the next full
+  engine run follows the slice's instead of running beside it
+  (`runs/layout.rst`);
 - flat timing, `func` at SS: -8.8 ps on two north slices' functional scan
   inputs (`flat-routed-2`). The scan inputs enter at the south edge and
   reach the north slices over about 206 um of wire; the slew at the slice's
