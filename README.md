@@ -33,8 +33,8 @@ names its run; `runs/runs.rst` gives each run's commit and `runs/layout.rst`
 its record. The flow and ECO scripts of both final layouts are those of
 commit `00def82`.
 
-- **Slice** (run `slice-final-6`, signoff runs `signoff-slice-9` and
-  `signoff-slice-10`, the second on the very GDS that the engine holds):
+- **Slice** (run `slice-final-6`, signoff runs `signoff-slice-9` to
+  `signoff-slice-11`, the last two on the very GDS that the engine holds):
   **SIGNOFF PASS**, 28 checks passed, in both modes, against the revised constraint
   set. A third routed ECO round puts delay cells where the hold repair
   stops, which took the last hold misses (three functional scan inputs at
