@@ -63,8 +63,15 @@ report_worst_slack -min
 report_worst_slack -max
 set pins_before [oqe_net_pins $block]
 set places_before [oqe_locations $block]
+# ECO_SETUP_MARGIN (ps, 10 unless the level's config sets it) covers what
+# the level's estimate here misses against sign-off and flat timing.
+set setup_margin 10
+if { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] } {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+puts "eco: setup margin $setup_margin ps"
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 10
 # ECO_DELAY_CELLS=1 (the last round): delay cells in front of the endpoints
 # that the hold repair left under the margin (scripts/eco_delay_cells.tcl).
@@ -213,8 +220,30 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 # A round that changed nothing keeps the routed wires as they are.
+# The router can stop on a pin that it finds no access point for
+# (DRT-1231), beside wires that were kept. The round then routes every
+# signal net again on the global routes' guides, as a whole route would.
 if { $changed > 0 } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/${eco_to}_drc.rpt -verbose 1 {*}$arguments
+  if { [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/${eco_to}_drc.rpt -verbose 1 {*}$arguments
+  } message] } {
+    if { ![string match *DRT-1231* $message] } {
+      error $message
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+    puts "eco: DRT-1231 in the incremental route; $rerouted nets routed again in full"
+    detailed_route -output_drc $::env(REPORTS_DIR)/${eco_to}_drc.rpt -verbose 1 {*}$arguments
+  }
 } else {
   puts "eco: nothing changed, no detailed routing"
 }

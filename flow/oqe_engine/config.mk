@@ -87,6 +87,17 @@ export OQE_SLICE_FAST_LIB = $(SLICE_FAST_LIB)
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/bus_slew_repair.tcl
 
+# ROUTED ECO
+# Flat timing reads the engine's input paths 24 to 31 ps worse than the
+# engine does (run flat-routed-4 against the ECO's own figures for
+# engine-final-6: scan_in[3] into u_slice_nw +22.1 against -8.7 ps,
+# result_ready into the spine's outstanding count +18.8 against -5.4 ps).
+# 17 ps of it is the budgets' reference: the mean clock over both levels'
+# registers there, over the spine's alone here, where the slices are views.
+# Every endpoint under 45 ps in that ECO was on such a path, so the setup
+# margin of 10 ps for the estimate grows by 30 ps for the whole level.
+export ECO_SETUP_MARGIN = 40
+
 # FINAL
 # The platform gives M8 and M9 no resistance, which stops the flow's own
 # drop analysis; the hook sets the extraction rules' values, and the cuts'
