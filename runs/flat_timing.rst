@@ -565,3 +565,69 @@ takes from both levels' registers and the engine from the spine's alone
 inputs, with 730 ps transitions at slice inputs left unchecked) the
 transitions are now within the slice's limit and checked by the engine's
 sign-off, at the same worst slack.
+
+``flat-routed-6``: the ECO's setup margin
+-----------------------------------------
+
+The fourth attempt asks the engine's ECO for the slack that flat timing
+takes away. In ``engine-final-6`` every endpoint that the ECO's own timer
+read under 45 ps at SS was on a path from an input port (seven endpoints:
+``outstanding[2]`` +18.8, ``[4]`` +19.0, ``u_slice_nw/scan_in[3]`` +22.1,
+``outstanding[5]`` +31.8 and three over 42 ps), and flat timing
+(``flat-routed-4``) read the same paths 24 to 31 ps worse: -5.4 ps and
+-8.7 ps. 17 ps of that is the budgets' register (section above); the rest
+is the ECO's two-corner reference register and the slice's hold buffers
+seeing the real edge at the pin. Commit ``26ccf97`` gives the engine's ECO
+rounds a setup margin of 40 ps (``ECO_SETUP_MARGIN`` in the engine's flow
+configuration; 10 ps for the estimate, as before, and 30 ps for that gap),
+where the slice keeps 10 ps. Since only input paths lie under it, the
+margin reaches those paths alone.
+
+``engine-final-8`` is ``engine-final-6``'s routed database (``5_3_fillcell``)
+through the three ECO rounds again at commit ``26ccf97`` and the final
+stage, 8 threads, in a build folder of its own (layout record). The first
+round repaired 75 endpoints under the margin on global-route parasitics,
+mostly by threshold swaps (53 cells resized, 43 of them to a faster
+threshold, 2 buffers); its incremental detailed route then stopped on
+DRT-1231 (``u_spine/u_window/g_entry[1].entry_id_q[8]$_DFF_P_/D`` without
+an access point), and the round routed every signal net again on its
+guides, as the same commit does on that error (102 violations left after
+that route, 0 after the next two rounds). The second round, on the
+extraction, read +32.4 ps before and +42.5 ps after its repair (15
+threshold swaps); the third found no setup endpoint under the margin.
+
+On the scan path the three repeaters from the south edge to
+``u_slice_nw/scan_in[3]`` became SLVT cells (``wire1674``, ``wire6842``;
+``wire6771`` was one already): 104.8 ps from the port to the last
+repeater's output, against 131.1 ps, and 27.6 ps earlier at the output of
+the slice's first hold buffer (path below). Flat timing with ``slice-final-6``, times in ps:
+
+=========== ========= ========== ========= ==========
+session     setup WNS setup TNS  hold WNS  hold TNS
+=========== ========= ========== ========= ==========
+func SS     +18.0     0          +20.6     0
+func FF     +184.2    0          +4.9      0
+shift SS    +768.9    0          +20.6     0
+shift FF    +852.9    0          +4.9      0
+=========== ========= ========== ========= ==========
+
+All four sessions pass. The clock insertion check passes: core clock skew
+86.6 ps at SS and 57.5 ps at FF, latest sink 479.5 ps at SS. The worst
+setup endpoints are now inside the slices (the reprojection multiplier,
++18.0 ps, as in the slice's own sign-off); ``scan_in[3]`` into
+``merge_word[91]`` reads +18.4 ps (-8.7 ps in ``flat-routed-4``) and
+``result_ready`` into ``outstanding[2]`` +19.5 ps (-5.4 ps). The path from
+the port to the slice's first hold buffer, before and after::
+
+  flat-routed-4                               flat-routed-6
+  wire1674/Y  BUFx12f_R   30.2   935.4        wire1674/Y  BUFx12f_SL  19.7   925.0
+  wire6771/Y  BUFx16f_SL  44.7   980.2        wire6771/Y  BUFx16f_SL  43.9   968.9
+  wire6842/Y  BUFx16f_R   56.1  1036.3        wire6842/Y  BUFx16f_SL  41.2  1010.1
+  hold7080/Y  BUFx2_R     89.3  1125.6        hold7080/Y  BUFx2_R     87.9  1098.0
+  slack                         -8.7          slack                         +18.4
+
+The engine of this run has views whose limit still covers the clock pins
+(those of ``engine-final-5``), so its sign-off for the timing, electrical
+and routing groups fails only that limit on the four ``ring_clk`` pins; the
+release run ``release-5`` builds both levels at commit ``26ccf97`` from a
+clean checkout (release record).

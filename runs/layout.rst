@@ -504,3 +504,20 @@ Engine
   0.150 ns), which the views of commit ``8d87148`` no longer limit. Flat
   timing is ``flat-routed-4`` (flat timing record): ``func`` at SS -8.7 ps,
   from -25.2 ps.
+
+``engine-final-8``
+  ``engine-final-6``'s routed database (``5_3_fillcell``) through the three
+  ECO rounds again at commit ``26ccf97``, with the engine's ECO setup margin
+  of 40 ps, then the final stage; 8 threads, a build folder of its own, the
+  views of ``engine-final-5``. The first round stopped in its incremental
+  detailed route on DRT-1231 (a flop's D pin of the spine's window without
+  an access point) and, as that commit does, routed every signal net
+  again on the global route's guides (13,931 nets, 12 min, 102 violations
+  left); the second and third rounds' routes ended with 0 violations. The
+  second round read setup +32.4 ps and hold +1.7 ps on the extraction
+  before its repair, +42.5 ps and +10.0 ps after. Sign-off for the timing,
+  electrical and routing groups (``signoff-engine-10``): slack passes in
+  both modes, setup +37.8 ps at SS, hold +4.9 ps at FF, routing passes;
+  electrical fails only on the four ``ring_clk`` pins, as for
+  ``engine-final-6`` (those views' limit on the clock pins). Flat timing
+  ``flat-routed-6`` passes in all four sessions (flat timing record).

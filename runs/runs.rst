@@ -32,6 +32,7 @@ run                          level  stage        WNS (ps)  TNS (ps) hold    over
 ``engine-final-4``           engine routed, ECO3 +13.3     0        +10.3   none       0       200.556 x 401.76       13,863
 ``engine-final-5``           engine routed, ECO3 -1.2 (d)  -1.2     +10.2   none       0       200.556 x 401.76       see (d)
 ``engine-final-6``           engine routed, ECO3 +17.2 (d) 0        +6.1    none       0       200.556 x 401.76       see (d)
+``engine-final-8``           engine routed, ECO3 +37.8 (e) 0        +4.9    none       0       200.556 x 401.76       see (e)
 ============================ ====== ============ ========= ======== ======= ========== ======= ====================== ======
 
 Inputs of each run:
@@ -80,6 +81,10 @@ Inputs of each run:
   threads; figures from ``signoff-engine-8`` (timing and electrical groups
   only). Flat timing ``flat-routed-4``. Neither run has a full sign-off or a
   cell count in this table (``layout.rst``).
+- ``engine-final-8`` (e): ``engine-final-6``'s routed database through its
+  three ECO rounds again at commit ``26ccf97`` (ECO setup margin 40 ps), 8
+  threads; figures from ``signoff-engine-10`` (timing, electrical and
+  routing groups only). Flat timing ``flat-routed-6``.
 - ``slice-input-transition-1``: ``make input-transition-probe`` on
   ``slice-final-6`` (constraints document, section "Input transition").
 
