@@ -520,4 +520,6 @@ Engine
   both modes, setup +37.8 ps at SS, hold +4.9 ps at FF, routing passes;
   electrical fails only on the four ``ring_clk`` pins, as for
   ``engine-final-6`` (those views' limit on the clock pins). Flat timing
-  ``flat-routed-6`` passes in all four sessions (flat timing record).
+  ``flat-routed-6`` passes in all four sessions (flat timing record). As a
+  rerun on a kept build, its first round read the SDC that
+  ``engine-final-6``'s last round had written (README, weaknesses).
