@@ -22,6 +22,7 @@ run             commit        how it ended
 ``release-3``   ``8d87148``   stopped after 9 min, when the ECO's SPEF was
                               found read into no scene; fixed in ``fc2f265``
 ``release-4``   ``fc2f265``   see below
+``release-5``   ``26ccf97``   see below
 =============== ============= ====================================================
 
 ``release-4``
@@ -102,3 +103,34 @@ levels and both sign-offs did. ``signoff run --release`` was not run: flat
 timing misses, and the engine ECO's fix (commit ``1fb8a2d``) came after the
 run's commit. ``runs/signoff.csv`` holds the figures that both sign-offs of
 this run recorded.
+
+``release-5``
+-------------
+
+``make -k -j3 signoff SIGNOFF_FLAGS="--record --release"`` in a fresh clone
+of commit ``26ccf97`` (the engine ECO's 40 ps setup margin and its
+fallback on DRT-1231), ``build`` a link to an empty folder, started at
+18:05:56 UTC. ``-k`` lets the checks that do not depend on a failed target
+go on.
+
+The make's ``signoff-slice`` stopped at once: ``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own``.
+``--record`` and ``--release`` cannot share a run, so the flags asked for
+were wrong, not the design; with ``-k`` every target but the two sign-offs
+ran on. Both sign-offs were then run by hand in the same clone and build,
+with the make's command line and ``--release`` in place of ``--record``.
+
+The slice (run ``slice-final-8``): synthesis to GDS with its three ECO
+rounds in 3 h 21 min (the three rounds 1 h 44 min of it, as in
+``release-4``). Its databases are bit for bit those of ``slice-final-7``
+(the same checksums of ``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb``,
+``5_6_eco.odb`` and ``6_final.odb``; the SPEF differs in its header), since
+no input of the slice changed and the flow runs at 8 threads; the ECO's
+DRT-1231 fallback did not trigger in it. Its release sign-off
+(``signoff-slice-13``, ``signoff run signoff/oqe_slice.toml -D
+build=... --out build/signoff/oqe_slice -j 8 --release``, 22:02 to
+22:30 UTC): **SIGNOFF PASS** with the release bars, 29 checks passed, the
+figures those of ``signoff-slice-12`` (setup +15.2 ps at SS, hold +4.8 ps
+at FF, worst slew 0.280 ns, 10.74 mW, ``record`` within 2% of
+``runs/signoff.csv``).
+
