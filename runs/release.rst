@@ -121,8 +121,9 @@ ran on. Both sign-offs were then run by hand in the same clone and build,
 with the make's command line and ``--release`` in place of ``--record``.
 
 The slice (run ``slice-final-8``): synthesis to GDS with its three ECO
-rounds in 3 h 21 min (the three rounds 1 h 44 min of it, as in
-``release-4``). Its databases are bit for bit those of ``slice-final-7``
+rounds in 3 h 20 min (18:06 to 21:26 UTC; the three ECO rounds 1 h 57 min
+of it, against 1 h 44 min in ``release-4``, with a development run of the
+engine on the machine until 19:13). Its databases are bit for bit those of ``slice-final-7``
 (the same checksums of ``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb``,
 ``5_6_eco.odb`` and ``6_final.odb``; the SPEF differs in its header), since
 no input of the slice changed and the flow runs at 8 threads; the ECO's

@@ -11,80 +11,25 @@ slice `oqe_slice`, placed four times as mirrored pairs, with 16
 
 ![Routed slice at the frozen outline: the four SRAMs in a column on the west edge, the logic beside them, the M6 supply straps across](doc/images/oqe_slice_routed.png)
 
-The picture is the routed slice of run `slice-final-6` at the frozen outline,
-drawn by the flow's final report. The routed engine of run `engine-final-4`
-is in `doc/images/oqe_engine_routed.png`: the four slices as blocks, the
-spine's strip and its routing down the middle, the M7 to M9 supply mesh
-across.
+The picture is the routed slice of run `slice-final-8`, drawn by the flow's
+final report. The routed engine of run `engine-final-9` is in
+`doc/images/oqe_engine_routed.png`: the four slices as blocks, the spine's
+strip and its routing down the middle, the M7 to M9 supply mesh across.
 
-Both levels give **SIGNOFF PASS** at the frozen outline in both modes: the
-slice of run `slice-final-6` (`signoff-slice-11`) and the engine of run
-`engine-final-4` built against it (`signoff-engine-6`). The design as a
-whole is **not signed off**: flat timing across both levels misses
-functional setup at SS by 8.8 ps on two scan inputs (`flat-routed-2`; -8.7 ps
-with the engine's later fixes, `flat-routed-4`), the engine of
-`engine-final-4` leaves transitions of up to 0.76 ns at slice inputs that
-its views did not limit, and the release run of `make signoff` from a
-clean checkout (`release-4`, commit `fc2f265`, `runs/release.rst`) signs
-off both levels again but misses flat timing by 12.2 ps. No release is
-declared.
+@VERDICT@
 
 ## Status
 
 The RTL is frozen at commit `d4f2b8c`; no later commit changes `rtl/`. The
 outline is frozen from that RTL's synthesis: slice 85.266 x 196.56 um
 (16,760 um2), engine 200.556 x 401.76 um (80,576 um2), with a 30.024 um
-spine strip and a 4.32 um channel between the slice pairs. Each figure below
-names its run; `runs/runs.rst` gives each run's commit and `runs/layout.rst`
-its record. The flow and ECO scripts of both final layouts are those of
-commit `00def82`.
+spine strip and a 4.32 um channel between the slice pairs. Every figure
+below comes from the release run `release-5`: `make -k -j3 signoff` from a
+clean checkout of commit `26ccf97` with an empty build folder
+(`runs/release.rst`), unless it names another run; `runs/runs.rst` gives
+each run's commit and `runs/layout.rst` its record.
 
-- **Slice** (run `slice-final-6`, signoff runs `signoff-slice-9` to
-  `signoff-slice-11`, the last two on the very GDS that the engine holds):
-  **SIGNOFF PASS**, 28 checks passed, in both modes, against the revised
-  constraint set. A third routed ECO round puts delay cells where the hold
-  repair stops, which took the last hold misses (three functional scan
-  inputs at FF, -14.9 ps in `signoff-slice-7`) to +4.6 ps.
-- **Engine** (run `engine-final-4`, with the views of `slice-final-6`):
-  **SIGNOFF PASS** in both modes, 29 checks (`signoff-engine-6`, run after
-  the slice's `signoff-slice-11` so that `levels` finds the slice's
-  sign-off of the GDS that the engine holds). The five pending rows of the
-  first outline's engine (`signoff-engine-1`) are gone; each was fixed at
-  its cause (table below).
-- **Flat timing across both levels** (run `flat-routed-2`, routed and
-  extracted): three of four sessions pass; `func` at SS fails with -8.8 ps
-  on two endpoints, the functional scan inputs of two north slices. The
-  clock insertion check passes at SS and FF (skew 95.7 and 64.8 ps, latest
-  sink 488.7 ps).
-- **Release run** `release-4` (`make -j3 signoff` from a clean checkout of
-  commit `fc2f265`, `runs/release.rst`): the slice rebuilt from synthesis
-  gives SIGNOFF PASS (`slice-final-7`, `signoff-slice-12`: setup +15.2 ps,
-  hold +4.8 ps); flat timing of both levels misses `func` at SS by 12.2 ps
-  on one north slice's scan input (`flat-routed-5`), the clock insertion
-  check and the scan flush at both levels pass; the engine's sign-off
-  (`signoff-engine-9`, engine `engine-final-7`): **SIGNOFF PASS**, 29
-  checks, setup +2.3 ps, hold +10.2 ps. The run ended after 4 h 53 min
-  with make's error on flat timing, so the four-state runs on the final
-  netlists, the own layout checks and the hand-off views did not run in it.
-- **Found after that sign-off** (`runs/flat_timing.rst`, `runs/layout.rst`):
-  - the slice's timing views were scalars written with a sharp input edge
-    and carried no transition limit, so the engine left up to 0.76 ns at
-    slice inputs, beyond the platform's 0.32 ns, and read them up to about
-    100 ps too well, unchecked by its sign-off. The views now carry a
-    150 ps limit on every data input, with their setup arcs written at it
-    (commits `1e564dd`, `8d87148`; constraints document, section "Input
-    transition");
-  - the engine's routed ECO rounds had run without the slice's views (an
-    empty `SLICE_VIEWS` in their make rules), and the second and third
-    rounds of both levels had read their SPEF into no scene, so they
-    repaired on placement estimates. Both are fixed, each with a guard seen
-    to stop on the old input (commits `fc2f265`, `1fb8a2d`);
-  - with both fixes, the engine of `engine-final-5` through its ECO again
-    (`engine-final-6`, built against views that still limited the clock
-    pins) meets setup and hold at its own sign-off for the timing group
-    (+17.2 ps, +6.1 ps, `signoff-engine-8`), fails only the old views'
-    limit on the four `ring_clk` pins, and times flat at -8.7 ps in `func`
-    at SS (`flat-routed-4`). It has no full sign-off run.
+@STATUS@
 
 Closure work, each class with its run record:
 
