@@ -22,7 +22,8 @@ run             commit        how it ended
 ``release-3``   ``8d87148``   stopped after 9 min, when the ECO's SPEF was
                               found read into no scene; fixed in ``fc2f265``
 ``release-4``   ``fc2f265``   see below
-``release-5``   ``26ccf97``   see below
+``release-5``   ``26ccf97``   stopped after 4 h 36 min in the engine's third ECO
+                              round (RSZ-0074); see below
 =============== ============= ====================================================
 
 ``release-4``
@@ -135,3 +136,43 @@ figures those of ``signoff-slice-12`` (setup +15.2 ps at SS, hold +4.8 ps
 at FF, worst slew 0.280 ns, 10.74 mW, ``record`` within 2% of
 ``runs/signoff.csv``).
 
+
+The engine (run ``engine-final-9``), from synthesis against
+``slice-final-8``'s views: through global and detailed routing to
+``5_3_fillcell``; the first ECO round stopped on DRT-1231 in its
+incremental route (``u_spine/u_window/g_entry[25].entry_count_q[6]$_DFF_P_/SE``
+without an access point) and routed every signal net again (13,233 nets),
+the second round repaired on the extraction (setup +22.2 ps and hold
++1.5 ps before it). The third round stopped the run: its setup repair
+(repair_timing, 11 endpoints under the 40 ps margin, worst +14.7 ps) failed
+at its first move with::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin
+  'u_spine/u_window/place4174/Y' and net 'u_spine/u_window/net4169' at grid
+  (97755, 35055): found route to 1 pins, expected 11
+
+So ``engine-final``, the engine's sign-off, flat timing, the scan flush at
+both levels, the four-state runs on the final netlists, the own checks and
+the hand-off views did not run. What did run: the slice to GDS and its
+views, the four-state simulation of the RTL (three runs, ``XSIM PASS``),
+the slice port checker (``SLICE PORTS PASS``), and by hand the slice's
+release sign-off above. The make ended at 22:41:38 UTC with status 2 after
+**4 h 36 min** (16,542 s).
+
+Two fixes were tried on a copy of the run's ``5_5_eco`` database, running
+the third round alone, and neither cleared it, so neither was committed:
+
+- marking every net whose global route misses a pin as changed right after
+  ``global_route -start_incremental``, so that the incremental router would
+  route it again: 3,811 nets were marked, and the repair stopped on the
+  same net;
+- catching RSZ-0074 and repairing again with ``-skip_buffering``: the same
+  error on the same net, so a move other than buffering reads the route too.
+
+The net lies in the spine's window and was not changed by the third round
+before the repair; its route comes from the second round. No release is
+declared. The next steps: find which round leaves that route short
+(compare the net's guides with its pins after each round), route such nets
+globally again at the end of each round, and make the release run again;
+``--record`` and ``--release`` in two runs, the record committed between
+them, since the engine's figures will differ from ``release-4``'s.

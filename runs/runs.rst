@@ -33,6 +33,8 @@ run                          level  stage        WNS (ps)  TNS (ps) hold    over
 ``engine-final-5``           engine routed, ECO3 -1.2 (d)  -1.2     +10.2   none       0       200.556 x 401.76       see (d)
 ``engine-final-6``           engine routed, ECO3 +17.2 (d) 0        +6.1    none       0       200.556 x 401.76       see (d)
 ``engine-final-8``           engine routed, ECO3 +37.8 (e) 0        +4.9    none       0       200.556 x 401.76       see (e)
+``slice-final-8``            slice  routed, ECO3 +15.2     0        +4.8    none       0       85.266 x 196.56        22,931
+``engine-final-9``           engine routed, ECO2 see (f)   see (f)  see (f) none       see (f) 200.556 x 401.76       see (f)
 ============================ ====== ============ ========= ======== ======= ========== ======= ====================== ======
 
 Inputs of each run:
@@ -85,6 +87,13 @@ Inputs of each run:
   three ECO rounds again at commit ``26ccf97`` (ECO setup margin 40 ps), 8
   threads; figures from ``signoff-engine-10`` (timing, electrical and
   routing groups only). Flat timing ``flat-routed-6``.
+- ``slice-final-8``: the slice of ``release-5`` (commit ``26ccf97``, clean
+  checkout, 8 threads), bit for bit ``slice-final-7``'s databases; figures
+  from ``signoff-slice-13`` (release bars).
+- ``engine-final-9`` (f): the engine of ``release-5``, stopped in its third
+  ECO round on RSZ-0074 (release record); the second round's ECO timer read
+  setup +14.7 ps and hold +9.9 ps before the third round's repair. No
+  final stage and no sign-off.
 - ``slice-input-transition-1``: ``make input-transition-probe`` on
   ``slice-final-6`` (constraints document, section "Input transition").
 

@@ -11,25 +11,106 @@ slice `oqe_slice`, placed four times as mirrored pairs, with 16
 
 ![Routed slice at the frozen outline: the four SRAMs in a column on the west edge, the logic beside them, the M6 supply straps across](doc/images/oqe_slice_routed.png)
 
-The picture is the routed slice of run `slice-final-8`, drawn by the flow's
-final report. The routed engine of run `engine-final-9` is in
-`doc/images/oqe_engine_routed.png`: the four slices as blocks, the spine's
-strip and its routing down the middle, the M7 to M9 supply mesh across.
+The picture is the routed slice of run `slice-final-8` at the frozen outline
+(bit for bit the database of `slice-final-7`), drawn by the flow's final
+report. The routed engine of run `engine-final-4`
+is in `doc/images/oqe_engine_routed.png`: the four slices as blocks, the
+spine's strip and its routing down the middle, the M7 to M9 supply mesh
+across.
 
-@VERDICT@
+Both levels give **SIGNOFF PASS** at the frozen outline in both modes: the
+slice of run `slice-final-6` (`signoff-slice-11`) and the engine of run
+`engine-final-4` built against it (`signoff-engine-6`). The design as a
+whole is **not signed off**: flat timing across both levels misses
+functional setup at SS by 8.8 ps on two scan inputs (`flat-routed-2`; -8.7 ps
+with the engine's later fixes, `flat-routed-4`), the engine of
+`engine-final-4` leaves transitions of up to 0.76 ns at slice inputs that
+its views did not limit, and the release run of `make signoff` from a
+clean checkout (`release-4`, commit `fc2f265`, `runs/release.rst`) signs
+off both levels again but misses flat timing by 12.2 ps. With the engine's
+ECO asking 40 ps of setup margin (commit `26ccf97`), flat timing passes in
+all four sessions and the clock insertion check at SS and FF on a
+development engine (`engine-final-8`, `flat-routed-6`: `func` at SS
++18.0 ps), but that engine has only a partial sign-off, and the release
+run at that commit (`release-5`) signed off the slice with the release bars
+(`signoff-slice-13`) and then stopped in the engine's third ECO round on
+RSZ-0074. No release is declared.
 
 ## Status
 
 The RTL is frozen at commit `d4f2b8c`; no later commit changes `rtl/`. The
 outline is frozen from that RTL's synthesis: slice 85.266 x 196.56 um
 (16,760 um2), engine 200.556 x 401.76 um (80,576 um2), with a 30.024 um
-spine strip and a 4.32 um channel between the slice pairs. Every figure
-below comes from the release run `release-5`: `make -k -j3 signoff` from a
-clean checkout of commit `26ccf97` with an empty build folder
-(`runs/release.rst`), unless it names another run; `runs/runs.rst` gives
-each run's commit and `runs/layout.rst` its record.
+spine strip and a 4.32 um channel between the slice pairs. Each figure below
+names its run; `runs/runs.rst` gives each run's commit and `runs/layout.rst`
+its record. The flow and ECO scripts of both final layouts are those of
+commit `00def82`.
 
-@STATUS@
+- **Slice** (run `slice-final-6`, signoff runs `signoff-slice-9` to
+  `signoff-slice-11`, the last two on the very GDS that the engine holds):
+  **SIGNOFF PASS**, 28 checks passed, in both modes, against the revised
+  constraint set. A third routed ECO round puts delay cells where the hold
+  repair stops, which took the last hold misses (three functional scan
+  inputs at FF, -14.9 ps in `signoff-slice-7`) to +4.6 ps.
+- **Engine** (run `engine-final-4`, with the views of `slice-final-6`):
+  **SIGNOFF PASS** in both modes, 29 checks (`signoff-engine-6`, run after
+  the slice's `signoff-slice-11` so that `levels` finds the slice's
+  sign-off of the GDS that the engine holds). The five pending rows of the
+  first outline's engine (`signoff-engine-1`) are gone; each was fixed at
+  its cause (table below).
+- **Flat timing across both levels** (run `flat-routed-2`, routed and
+  extracted): three of four sessions pass; `func` at SS fails with -8.8 ps
+  on two endpoints, the functional scan inputs of two north slices. The
+  clock insertion check passes at SS and FF (skew 95.7 and 64.8 ps, latest
+  sink 488.7 ps).
+- **Release run** `release-4` (`make -j3 signoff` from a clean checkout of
+  commit `fc2f265`, `runs/release.rst`): the slice rebuilt from synthesis
+  gives SIGNOFF PASS (`slice-final-7`, `signoff-slice-12`: setup +15.2 ps,
+  hold +4.8 ps); flat timing of both levels misses `func` at SS by 12.2 ps
+  on one north slice's scan input (`flat-routed-5`), the clock insertion
+  check and the scan flush at both levels pass; the engine's sign-off
+  (`signoff-engine-9`, engine `engine-final-7`): **SIGNOFF PASS**, 29
+  checks, setup +2.3 ps, hold +10.2 ps. The run ended after 4 h 53 min
+  with make's error on flat timing, so the four-state runs on the final
+  netlists, the own layout checks and the hand-off views did not run in it.
+- **Release run** `release-5` (`make -k -j3 signoff` from a clean checkout
+  of commit `26ccf97`, `runs/release.rst`): the slice rebuilt bit for bit
+  (`slice-final-8`) and **SIGNOFF PASS** with the release bars
+  (`signoff-slice-13`, run by hand in the clone after the make's
+  `--record --release` flags were refused as one run); the four-state
+  simulation of the RTL and the slice port checker pass; the engine
+  (`engine-final-9`) stopped in its third ECO round on RSZ-0074 (a net
+  whose global route reaches 1 of its 11 pins), after 4 h 36 min, so
+  nothing that needs the engine's final database ran. Two fixes tried on
+  the same database did not clear it (`runs/release.rst`).
+- **Flat timing with the ECO's setup margin** (`runs/flat_timing.rst`):
+  `engine-final-8` is `engine-final-6` through its three ECO rounds again
+  at commit `26ccf97`; flat timing `flat-routed-6` passes `func` and
+  `shift` at SS and FF (`func` SS +18.0 ps, hold +4.9 ps at FF) and the
+  clock insertion check (skew 86.6 / 57.5 ps, latest sink 479.5 ps). Its
+  sign-off of the timing, electrical and routing groups
+  (`signoff-engine-10`) passes slack (+37.8 / +4.9 ps) and routing, and
+  fails only the limit that its older views put on the slices' `ring_clk`
+  pins.
+- **Found after that sign-off** (`runs/flat_timing.rst`, `runs/layout.rst`):
+  - the slice's timing views were scalars written with a sharp input edge
+    and carried no transition limit, so the engine left up to 0.76 ns at
+    slice inputs, beyond the platform's 0.32 ns, and read them up to about
+    100 ps too well, unchecked by its sign-off. The views now carry a
+    150 ps limit on every data input, with their setup arcs written at it
+    (commits `1e564dd`, `8d87148`; constraints document, section "Input
+    transition");
+  - the engine's routed ECO rounds had run without the slice's views (an
+    empty `SLICE_VIEWS` in their make rules), and the second and third
+    rounds of both levels had read their SPEF into no scene, so they
+    repaired on placement estimates. Both are fixed, each with a guard seen
+    to stop on the old input (commits `fc2f265`, `1fb8a2d`);
+  - with both fixes, the engine of `engine-final-5` through its ECO again
+    (`engine-final-6`, built against views that still limited the clock
+    pins) meets setup and hold at its own sign-off for the timing group
+    (+17.2 ps, +6.1 ps, `signoff-engine-8`), fails only the old views'
+    limit on the four `ring_clk` pins, and times flat at -8.7 ps in `func`
+    at SS (`flat-routed-4`). It has no full sign-off run.
 
 Closure work, each class with its run record:
 
@@ -45,6 +126,7 @@ Closure work, each class with its run record:
 | slice hold at the scan inputs (`runs/layout.rst`) | the hold repair stops at three scan inputs (RSZ-0064) | `scripts/eco_delay_cells.tcl` in a third ECO round; the final SPEF with the cuts' resistance | -14.9 ps at FF (`signoff-slice-7`) | +4.6 ps (`signoff-slice-10`) |
 | transitions at slice inputs (`runs/flat_timing.rst`) | the slice's views had no limit on their input pins and scalar arcs written with a sharp edge | 150 ps `max_transition` on every data input, setup arcs written at 150 ps (`scripts/write_abstract.tcl`) | up to 0.73 ns at the pins, 0.76 ns at the first loads, unchecked (`flat-routed-2`) | within the limit and checked by the engine's sign-off (`engine-final-5`, `engine-final-6`) |
 | the engine's ECO blind to the slices (`runs/layout.rst`) | an empty `SLICE_VIEWS` in the ECO's make rules; the SPEF read into no scene | `SLICE_VIEWS` set first; `scripts/read_extracted.tcl` with guards on both | setup -1.2 ps at the engine's sign-off, -25.2 ps flat (`engine-final-5`) | +17.2 ps, -8.7 ps flat (`engine-final-6`) |
+| flat timing of the engine's input paths (`runs/flat_timing.rst`) | flat timing reads them 24 to 31 ps worse than the engine's ECO does, 17 ps of it the budgets' register | ECO setup margin 40 ps on the engine (`ECO_SETUP_MARGIN`, commit `26ccf97`) | -8.7 ps flat (`engine-final-6`, `flat-routed-4`) | +18.0 ps flat, all four sessions pass (`engine-final-8`, `flat-routed-6`; not yet in a signed-off build) |
 | consistency of the levels | the engine had been routed and signed off with other slice views | the engine keeps checksums of the slice's views and netlist and starts again from synthesis when their content changes | | `engine-final-4` built, signed off and timed flat with `slice-final-6`'s views (`engine-views-check`) |
 
 ## Targets and results
@@ -98,35 +180,36 @@ Closed:
   slices on extracted wires (Status, found after that sign-off).
 
 Open, with the reason and the next step:
-- flat timing, `func` at SS: the north slices' functional scan inputs miss
-  by 8.7 ps and `result_ready` into the spine's query front end by 5.4 ps
-  (`flat-routed-4`). Three attempts, each a run with its record
-  (`runs/flat_timing.rst`): repeaters on the scan wires, probed on placement
-  estimates (-21.5 to -12.2 ps at best there, not cleared); the transition
-  limit in the slice's views, which fixed the unchecked transitions but cut
-  the scan wires into slower stages (-25.2 ps, `flat-routed-3`); the
-  engine's ECO timing the slices on extracted wires (-8.7 ps,
-  `flat-routed-4`, the best figure). What is left has two causes. Flat
-  timing counts the port budgets from the register nearest the mean over
-  both levels' registers, 17 ps later than the spine's mean that the engine
-  alone uses, so every input port path reads 17 ps worse flat than at the
-  engine's sign-off; that is all of `result_ready`'s miss. And the scan
-  input's path holds 425 ps of chip budget, 206 um of wire from the south
-  edge and 184 ps of hold buffers behind the slice's functional -50 ps
-  scan-input hold budget. The budgets and the port sides may not change in
-  this round; the next steps are a scan-input budget from what the engine
-  delivers, as the shift mode has, and an ECO setup margin on input ports
-  that covers the 17 ps;
+- flat timing, `func` at SS, in a fully signed-off build: it missed by
+  8.7 ps (`flat-routed-4`) and 12.2 ps (`release-4`, `flat-routed-5`) on the
+  north slices' functional scan inputs and `result_ready`. Three attempts
+  missed, each a run with its record (`runs/flat_timing.rst`): repeaters on
+  the scan wires (-21.5 to -12.2 ps on placement estimates), the transition
+  limit in the slice's views (-25.2 ps, `flat-routed-3`), the engine's ECO
+  timing the slices on extracted wires (-8.7 ps, `flat-routed-4`). The
+  fourth, an ECO setup margin of 40 ps on the engine (commit `26ccf97`),
+  covers the 24 to 31 ps by which flat timing reads the engine's input
+  paths worse than the engine does (17 ps of it the budgets' register, the
+  mean over both levels' registers against the spine's alone) and passes
+  (`flat-routed-6`, +18.0 ps, three repeaters on the scan wire swapped to
+  SLVT); it stands on the development engine `engine-final-8` only, whose
+  views predate commit `8d87148` and which has a partial sign-off, since
+  the release run at that commit stopped in the engine's ECO;
 - the engine of the signed-off pair (`engine-final-4`) predates the
   transition limit and the ECO fixes: its slice inputs see up to 0.73 ns.
   A full engine run with the current views (commit `8d87148` onward) and
   ECO (commit `1fb8a2d`) and its full sign-off have not been made; its
   timing-group sign-off on `engine-final-6` passes;
 - the release: `make signoff` from a clean checkout ran as `release-4` at
-  commit `fc2f265` (`runs/release.rst`, wall time 4 h 53 min, both levels SIGNOFF PASS), before the
-  engine ECO's fix of commit `1fb8a2d`; its flat timing misses, so
-  `signoff run --release` was not run and no release is declared. The next
-  release run starts from the current commit;
+  commit `fc2f265` (4 h 53 min, both levels SIGNOFF PASS, flat timing
+  -12.2 ps) and as `release-5` at commit `26ccf97` (`runs/release.rst`): the
+  slice SIGNOFF PASS with the release bars (`signoff-slice-13`), the engine
+  stopped after 4 h 36 min in its third ECO round on RSZ-0074, a net of the
+  spine's window whose global route reaches 1 of its 11 pins. No release
+  is declared. Next: find the round that leaves that route short, route
+  such nets globally again at the end of each round, and run the release
+  again, with `--record` and `--release` as two sign-off runs and the
+  record committed between them;
 - known weaknesses:
   - three mutants survive signoff's mutant check; the slice port checker,
     which runs beside signoff, catches two of them in scratch runs, and one
@@ -144,6 +227,10 @@ Open, with the reason and the next step:
   - a rerun of the first routed ECO round on a kept build reads the SDC
     that the last round wrote over the route's; a clean build is not
     affected;
+  - an engine ECO round whose incremental detailed route stops on DRT-1231
+    routes every signal net again (12 min; 102 and 71 violations left,
+    cleared by the next rounds in `engine-final-8`); nothing checks that
+    the last round ends clean but the sign-off's routing check;
   - the slice of `slice-final-6` was globally routed before commit
     `79c8a94` changed the global route's layer adjustment, so a clean build
     routes the slice differently.
@@ -158,7 +245,7 @@ Each check below is a script of the project, seen to fail once on a bad input
 | scan shift simulation through every chain | `make scan-flush-slice`, `make scan-flush-engine` | `runs/scan_flush.rst` | `slice-final-6`: 4 chains of 476, 798, 798, 799 flops with 89 lockup latches pass; `engine-final-4`: all 20 chains pass, 245 lockup latches in the spine |
 | four-state reset simulation (Icarus) | `make xsim` (in CI), `make xsim-slice-final`, `make xsim-engine-final` | `runs/four_state.rst` | RTL: three runs pass; final netlists of `slice-final-6` and `engine-final-4`: three runs pass at both levels |
 | slice port rules on every bench run | `make slice-ports` (in CI) | `runs/bench_resets.rst`, `runs/mutants.rst` | 12 runs, 4 slices, no violation |
-| flat timing, both levels, both modes, SS and FF | `make -j4 flat-timing`, `make flat-budgets` | `runs/flat_timing.rst` | FAIL on routed data (`flat-routed-2`): setup -8.8 ps in `func` at SS on 2 scan inputs; the other three sessions pass |
+| flat timing, both levels, both modes, SS and FF | `make -j4 flat-timing`, `make flat-budgets` | `runs/flat_timing.rst` | FAIL on the signed-off pair (`flat-routed-2`): setup -8.8 ps in `func` at SS on 2 scan inputs, the other three sessions pass; PASS in all four sessions with the ECO margin on the development engine (`flat-routed-6`: `func` SS +18.0 ps) |
 | clock insertion 595 ps and skew 100 ps, both levels | `make clock-insertion` | `runs/flat_timing.rst`, `runs/clock_tree.rst` | PASS (`flat-routed-2`): insertion 488.7 ps, skew 95.7 ps at SS and 64.8 ps at FF |
 | SLVT share, each level and together | `make slvt-share` | `runs/own_checks.rst` | slice 24.1%, spine 12.8%, together 22.6% (`slice-final-6`, `engine-final-4`) |
 | slice feed points against the engine's via stacks | `make feed-points` | `runs/own_checks.rst` | 288 of 288 per net in all four slices (`engine-final-4`, `slice-final-6`) |
