@@ -70,9 +70,53 @@ if { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] } {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
 puts "eco: setup margin $setup_margin ps"
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 10
+# On a routed database repair_timing builds each net's tree from the global
+# router's routes. For some nets that tree misses pins that the route does
+# reach (RSZ-0074 on u_spine/u_window/net4169 in the engine's third round
+# of release-5: its guides cover every pin, and a full global route in the
+# session gave the same), and the command stops; setting the net dont_touch
+# did not keep the repair off it. The named net's wire is then taken out,
+# so that the database no longer counts as routed and the repair, run
+# again, builds its trees from placement as the rounds before it did; the
+# net is routed again with the changed ones.
+set ::oqe_unwired {}
+proc oqe_repair { args } {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt <= 20} {incr attempt} {
+    # The error names only its code; the net stands in the logged line.
+    utl::teeStringBegin
+    set failed [catch { {*}$args } message]
+    set logged [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    if { ![string match *RSZ-0074* $message] } {
+      error $message
+    }
+    if { ![regexp {Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $logged -> name] } {
+      error "eco: RSZ-0074 without a net name in the log: $message"
+    }
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      error "eco: RSZ-0074 names net $name, which the database does not hold"
+    }
+    if { $name in $::oqe_unwired } {
+      error "eco: RSZ-0074 again on net $name after its wire was taken out: $message"
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    lappend ::oqe_unwired $name
+    est::set_parasitics_src placement
+    puts "eco: RSZ-0074 in '$args' on net $name; its wire is taken out and the repair runs again\
+      on trees from placement"
+  }
+  error "eco: '$args' stopped on RSZ-0074 more than 20 times"
+}
+oqe_repair repair_design -slew_margin 10 -cap_margin 10
+oqe_repair repair_timing -setup -setup_margin $setup_margin
+oqe_repair repair_timing -hold -hold_margin 10
 # ECO_DELAY_CELLS=1 (the last round): delay cells in front of the endpoints
 # that the hold repair left under the margin (scripts/eco_delay_cells.tcl).
 if { [env_var_equals ECO_DELAY_CELLS 1] } {
@@ -153,7 +197,8 @@ foreach net [$block getNets] {
       set touched 1
     }
   }
-  if { [dict exists $pins_before $name] && [dict get $pins_before $name] == [lsort $names] && !$touched } {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] == [lsort $names] && !$touched &&
+       $name ni $::oqe_unwired } {
     continue
   }
   if { [$net getSigType] in {POWER GROUND} } {
