@@ -523,3 +523,19 @@ Engine
   ``flat-routed-6`` passes in all four sessions (flat timing record). As a
   rerun on a kept build, its first round read the SDC that
   ``engine-final-6``'s last round had written (README, weaknesses).
+
+``engine-final-10``
+  ``release-5``'s engine (``engine-final-9``) from its second round's
+  database (``5_5_eco``) through the third round at commit ``5fc8b4d``,
+  then the final stage; 8 threads, a copy of that build, with the views of
+  ``slice-final-8``. The third round's setup repair stopped once on
+  RSZ-0074 and ran again on trees from placement (release record, section
+  "RSZ-0074 in the third round"); 220 nets routed again to 0 violations.
+  Full sign-off (``signoff-engine-11``, ``signoff run
+  signoff/oqe_engine.toml -D build=...`` with the slice of ``slice-final-8``
+  and its sign-off ``signoff-slice-13``, 6 threads, 56 min): every check
+  passes but ``record``, 29 checks, since the setup figure moved from the
+  recorded +2.3 ps of ``engine-final-7`` to +49.2 ps at SS (hold +10.3 ps
+  at FF, 0.98% IR drop, 48.06 mW); the record's setup and hold were
+  renewed from it (``--record --only slack``, commit after ``5fc8b4d``).
+  Flat timing ``flat-routed-7`` passes in all four sessions.

@@ -169,10 +169,68 @@ the third round alone, and neither cleared it, so neither was committed:
 - catching RSZ-0074 and repairing again with ``-skip_buffering``: the same
   error on the same net, so a move other than buffering reads the route too.
 
-The net lies in the spine's window and was not changed by the third round
-before the repair; its route comes from the second round. No release is
+The net lies in the spine's window and was not changed by any round before
+the repair (see the next section for what its guides hold). No release is
 declared. The next steps: find which round leaves that route short
 (compare the net's guides with its pins after each round), route such nets
 globally again at the end of each round, and make the release run again;
 ``--record`` and ``--release`` in two runs, the record committed between
 them, since the engine's figures will differ from ``release-4``'s.
+
+RSZ-0074 in the third round (commit ``5fc8b4d``)
+------------------------------------------------
+
+Read on a copy of ``release-5``'s engine build, running its third round
+alone on ``5_5_eco.odb`` at 8 threads:
+
+- ``u_spine/u_window/net4169`` (driver ``place4174/Y``, 11 loads) holds the
+  same 24 guides in ``5_3_fillcell.odb``, ``5_4_eco.odb`` and
+  ``5_5_eco.odb``: no round changed it, and its guides reach the gcells of
+  its pins. The route was not left short by a round.
+- ``repair_timing`` sets the parasitics source to detailed routing on any
+  routed database (its Tcl reads ``if { [design_is_routed] } {
+  est::set_parasitics_src "detailed_routing" }``), so its buffering moves
+  build each net's tree from the global router's routes, whatever
+  ``estimate_parasitics`` chose before. ``est::set_parasitics_src
+  placement`` before the repair changed nothing (same error).
+- A full ``global_route`` in the session ahead of the incremental one
+  (4 s) gave the same error at the same grid point (97755, 35055): the
+  tree built from the router's own route finds only the load in the
+  driver's gcell too. So no second global route of the net cures it.
+- ``set_dont_touch`` on the net, then the repair again: it stopped on the
+  same net, since the buffering move builds the tree before it looks at
+  the net's flag.
+
+The fix (``oqe_repair`` in ``scripts/eco.tcl``) runs each repair command
+of a round; on RSZ-0074 it reads the net from the logged line (the Tcl
+error carries only the code), takes out that net's wire, so that the
+database no longer counts as routed and the repair keeps the placement
+source, and runs the command again, at most once a net and 20 times in
+all. The net is then routed again with the changed ones. A round without
+the error runs as before, so the slice's rounds are unchanged.
+
+On the copy (run ``engine-final-10``): the setup repair stopped in its
+first pass, after it had raised the worst slack in its view from +14.7 to
++20.2 ps (7 of 11 endpoints left under the 40 ps margin); run again on
+trees from placement it swapped 2 cells' threshold voltage and ended at
++43.2 ps with none under the margin; the hold repair inserted 1 buffer, the
+delay-cell step none; 162 cells new, moved or next to one, 220 nets routed
+again, 0 violations after four passes, 6 min 51 s for the round. The final
+stage then took 2 min 54 s. Flat timing of that engine with the slice of
+``slice-final-8`` (``flat-routed-7``, ``make -f scripts/flat.mk
+flat-timing clock-insertion`` on the two final folders, 3 min):
+
+=========== ========= ========== ========= ==========
+session     setup WNS setup TNS  hold WNS  hold TNS
+=========== ========= ========== ========= ==========
+func SS     +17.9     0          +23.5     0
+func FF     +175.1    0          +7.2      0
+shift SS    +757.3    0          +23.5     0
+shift FF    +844.2    0          +7.2      0
+=========== ========= ========== ========= ==========
+
+The worst functional setup path at SS is now inside ``u_slice_sw``'s
+reprojection multiplier, no longer a scan input. The clock insertion check
+passes: core clock from 391.9 to 484.8 ps at SS (skew 92.9 ps) and from
+248.8 to 311.3 ps at FF (62.5 ps), ring clock skew 34.9 and 35.8 ps.
+

@@ -35,6 +35,7 @@ run                          level  stage        WNS (ps)  TNS (ps) hold    over
 ``engine-final-8``           engine routed, ECO3 +37.8 (e) 0        +4.9    none       0       200.556 x 401.76       see (e)
 ``slice-final-8``            slice  routed, ECO3 +15.2     0        +4.8    none       0       85.266 x 196.56        22,931
 ``engine-final-9``           engine routed, ECO2 see (f)   see (f)  see (f) none       see (f) 200.556 x 401.76       see (f)
+``engine-final-10`` (g)      engine routed, ECO3 +49.2     0        +10.3   none       0       200.556 x 401.76       14,779
 ============================ ====== ============ ========= ======== ======= ========== ======= ====================== ======
 
 Inputs of each run:
@@ -94,6 +95,10 @@ Inputs of each run:
   ECO round on RSZ-0074 (release record); the second round's ECO timer read
   setup +14.7 ps and hold +9.9 ps before the third round's repair. No
   final stage and no sign-off.
+- ``engine-final-10`` (g): ``engine-final-9``'s second-round database
+  through the third round at commit ``5fc8b4d`` (the RSZ-0074 fallback),
+  then the final stage, 8 threads; figures from ``signoff-engine-11`` (all
+  checks, every one passing but ``record``). Flat timing ``flat-routed-7``.
 - ``slice-input-transition-1``: ``make input-transition-probe`` on
   ``slice-final-6`` (constraints document, section "Input transition").
 
