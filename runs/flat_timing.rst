@@ -631,3 +631,31 @@ The engine of this run has views whose limit still covers the clock pins
 and routing groups fails only that limit on the four ``ring_clk`` pins; the
 release run ``release-5`` builds both levels at commit ``26ccf97`` from a
 clean checkout (release record).
+
+``flat-routed-7``: the engine through the RSZ-0074 fallback
+----------------------------------------------------------
+
+The engine of ``engine-final-10`` (``release-5``'s engine, whose third ECO
+round had stopped on RSZ-0074, through that round again at commit
+``5fc8b4d``; release record) with the slice of ``slice-final-8``, both
+final folders read as they are; ``make -f scripts/flat.mk -k -j6
+flat-timing clock-insertion`` with the two folders named, 3 min. Times in
+ps:
+
+=========== ========= ========== ========= ==========
+session     setup WNS setup TNS  hold WNS  hold TNS
+=========== ========= ========== ========= ==========
+func SS     +17.9     0          +23.5     0
+func FF     +175.1    0          +7.2      0
+shift SS    +757.3    0          +23.5     0
+shift FF    +844.2    0          +7.2      0
+=========== ========= ========== ========= ==========
+
+All four sessions pass, and the clock insertion check at SS and FF (core
+clock skew 92.9 and 62.5 ps, latest sink 484.8 ps). The worst setup path is
+inside ``u_slice_sw``'s reprojection multiplier; the worst instance through
+each scan input has +30.2 ps. ``make flat-budgets`` on it: the ring chain's
+scan input arrives at 602.2 ps against its 595 ps budget and the ring
+chain's scan output asks 603.6 against 600, with the slack above at the
+slice; every other interface is within its budget (the core chains' scan
+inputs at 607.9 against 620).
