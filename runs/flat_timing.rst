@@ -633,7 +633,7 @@ release run ``release-5`` builds both levels at commit ``26ccf97`` from a
 clean checkout (release record).
 
 ``flat-routed-7``: the engine through the RSZ-0074 fallback
-----------------------------------------------------------
+-----------------------------------------------------------
 
 The engine of ``engine-final-10`` (``release-5``'s engine, whose third ECO
 round had stopped on RSZ-0074, through that round again at commit
