@@ -12,7 +12,7 @@ expect there.
 The outline is frozen at 200.556 x 401.76 um for the engine and 85.266 x
 196.56 um for each slice. Every measured figure stands in the table of
 section `Measured figures`_ with its run, all of them from the layouts at
-the frozen outline (``slice-final-6`` and ``engine-final-4``).
+the frozen outline (``slice-final-8`` and ``engine-final-10``).
 
 Hand-off views
 --------------
@@ -113,8 +113,8 @@ section "Floorplan and clocking"). It is shared between the levels like this:
 - the engine's tree carries the clock up the spine to its own flops and to
   the clock pins of the four slices;
 - each slice's own tree carries it from its pin to its flops and SRAMs, the
-  same tree in all four placements, with each SRAM clock about 50 ps ahead of
-  the flops that drive its inputs;
+  same tree in all four placements, with each SRAM clock ahead of the flops
+  that drive its inputs;
 - the slice's timing views give the slice's part, and the engine's tree is
   built against them.
 
@@ -189,11 +189,11 @@ flops returns its input inverted.
 ============================= =========== ============ =============================
 
 Slice ``s`` is 0 for NW, 1 for NE, 2 for SW and 3 for SE. The lengths are
-those of ``slice-final-6`` and ``engine-final-4``, and the hand-off's
+those of ``slice-final-8`` and ``engine-final-10``, and the hand-off's
 netlist is the reference. After the clock tree the chains are ordered again
 along its leaves, with a lockup latch (``DLLx1_ASAP7_75t_R``) where a chain
 passes to a leaf that its hold check cannot wait for: 89 in each slice and
-245 in the spine. A latch adds no shift cycle.
+227 in the spine. A latch adds no shift cycle.
 
 - In the chip each pair of bits goes to a tester channel, or chains are
   joined into longer ones. Join only chains of one clock, or put a lockup
@@ -284,51 +284,54 @@ Every figure below comes from the layouts at the frozen outline. Those marked
      - value
      - run
    * - ``core_clk`` insertion to every flop and SRAM of both levels, SS
-     - 393.0 to 488.7 ps, mean 441.3 (limit 595)
-     - ``flat-routed-2``
+     - 391.9 to 484.8 ps, mean 437.2 (limit 595)
+     - ``flat-routed-7``
    * - the same at FF
-     - 249.2 to 314.0 ps, mean 279.8
-     - ``flat-routed-2``
+     - 248.8 to 311.3 ps, mean 276.5
+     - ``flat-routed-7``
    * - ``ring_clk`` insertion, SS and FF
-     - 335.4 to 375.7 ps, mean 345.0; 206.7 to 238.6 ps, mean 215.6
-     - ``flat-routed-2``
+     - 341.6 to 376.5 ps, mean 349.8; 209.7 to 245.5 ps, mean 221.5
+     - ``flat-routed-7``
    * - ``core_clk`` skew across both levels, SS and FF
-     - 95.7 ps and 64.8 ps (limit 100)
-     - ``flat-routed-2``
+     - 92.9 ps and 62.5 ps (limit 100)
+     - ``flat-routed-7``
    * - spine flops and latches, ``core_clk`` at SS
-     - 399.6 to 466.3 ps, mean 427.4
-     - ``flat-routed-2``
-   * - slice flops, ``core_clk`` at SS, mean of each placement
-     - 440.3 (NE), 440.8 (NW), 451.8 (SW), 452.7 (SE) ps
-     - ``flat-routed-2``
+     - 400.8 to 454.9 ps, mean 419.1
+     - ``flat-routed-7``
+   * - slice flops and SRAMs, ``core_clk`` at SS, mean of each placement
+     - 439.2 (NE), 439.7 (NW), 447.9 (SE), 448.6 (SW) ps
+     - ``flat-routed-7``
+   * - SRAM clock lead over the flops that drive its inputs, ``core_clk``
+     - 25.8 to 54.8 ps at SS, 20.3 to 34.8 ps at FF
+     - ``flat-routed-7``
    * - slice's own tree, ``core_clk`` latency at its port registers, SS
      - 222.7 ps, with the port driven by ``BUFx4_ASAP7_75t_R``
-     - ``signoff-slice-9`` (layout ``slice-final-6``)
+     - ``signoff-slice-13`` (layout ``slice-final-8``)
    * - engine's tree up to the slices' clock pins, ``core_clk`` at SS
-     - about 218 to 230 ps, the slice flops' means less the slice's own 222.7 ps
-     - ``flat-routed-2``, ``signoff-slice-9``
+     - about 216 to 226 ps, the slices' means less the slice's own 222.7 ps
+     - ``flat-routed-7``, ``signoff-slice-13``
    * - engine's clock latency at its port registers, ``core_clk`` at SS
-     - 427.4 ps; port skew 27.8 ps (limit 47.15)
-     - ``signoff-engine-4`` (layout ``engine-final-4``)
+     - 419.1 ps; port skew 14.0 ps, and 18.9 ps at FF, the worst corner (limit 47.15)
+     - ``signoff-engine-11`` (layout ``engine-final-10``)
    * - static IR drop, slice
      - 0.32% (2.0 mV) of its 1.0%, *estimate*
-     - ``signoff-slice-9``
+     - ``signoff-slice-13``
    * - static IR drop, engine
-     - 0.81% (5.1 mV) of its 2.0%, *estimate*
-     - ``signoff-engine-4``
+     - 0.98% (6.2 mV) of its 2.0%, *estimate*
+     - ``signoff-engine-11``
    * - feed points of the engine
      - 45 a net on M9, 43.2 um apart
-     - ``signoff-engine-4``
+     - ``signoff-engine-11``
    * - power at SS, ``workload`` bench run
-     - 48.1 mW, of which the spine 5.17 mW and each slice 10.74 mW and its four SRAMs 4.83 mW, *estimate*
-     - ``signoff-engine-4``, ``signoff-slice-9``
+     - 48.1 mW, of which the spine 5.11 mW (the engine's total less the 42.95 mW that it counts for its four slices) and each slice 10.74 mW and its four SRAMs 4.83 mW, *estimate*
+     - ``signoff-engine-11``, ``signoff-slice-13``
    * - scan chain lengths
      - see section `Scan`_
-     - ``slice-final-6``, ``engine-final-4``
+     - ``slice-final-8``, ``engine-final-10``
 
-The slice gives SIGNOFF PASS, and the engine every check but ``levels``
-(run ``signoff-engine-5``). Flat timing across both levels misses
-functional setup at SS by 8.8 ps on two chain inputs of the north slices
-(run ``flat-routed-2``); the chip holds ``scan_enable`` at 0 outside test,
-so those paths carry no functional data, but the engine is not signed off
-as a whole until they are met.
+The slice gives SIGNOFF PASS with the release bars (run
+``signoff-slice-13``). The engine passes 29 checks and fails only
+``record`` (run ``signoff-engine-11``), because the record still held the
+figures of an older engine, so that run's verdict reads FAIL. Flat timing
+across both levels passes in both modes at SS and FF, and so does the clock
+insertion check (run ``flat-routed-7``).
