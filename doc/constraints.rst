@@ -311,29 +311,29 @@ the first budgets gave it. The shift mode takes the same ``-min`` values; its
 
 Times in ps. "Asked" is the worst placement's figure in ``flat-routed-1``,
 "slack" the worst instance's flat slack through that interface in the last
-flat run of both levels (``flat-routed-2``: ``engine-final-4`` with
-``slice-final-6``; setup at SS, hold at FF, both in ``func``), and the last
-column the placement that asked most.
+flat run of both levels (``flat-routed-7``: ``engine-final-10`` with
+``slice-final-8``; setup at SS, hold at FF, both in ``func``), and the last
+column the placement that asked most in ``flat-routed-1``.
 
 =================== ==== ================ ================ =============== ================ ====================
 interface           dir  before -max/-min asked -max/-min  after -max/-min flat setup/hold  worst -max, -min
 =================== ==== ================ ================ =============== ================ ====================
-depth               in   440 / -20        472.9 / -24.4    **475 / -25**   +164.0 / +66.0   SW, NE
-``depth_written``   out  400 / -60        193.3 / +35.3    400 / -60       +457.9 / +101.5  NW, SW
-query               in   400 / -20        455.9 / +67.2    **460** / -20   +195.8 / +69.5   NW, SW
-count               out  360 / -60        238.7 / -54.6    360 / -60       +468.0 / +53.7   NW, SE
-crossbar            in   280 / +10        453.4 / -14.1    **455 / -15**   +280.7 / +72.3   SW, NE
-crossbar            out  240 / -30        308.8 / -8.1     **310** / -30   +461.7 / +60.1   SW, SW
-``xbar_in_ready``   out  700 / -30        598.7 / +77.0    700 / -30       +232.5 / +103.9  SE, NE
-pass control        in   290 / +10        336.8 / +46.8    **340** / +10   +525.6 / +94.4   NW, SW
-pass control        out  250 / -30        136.9 / -14.1    250 / -30       +622.1 / +28.2   SW, SE
-ring                in   1600 / -10       468.1 / +39.1    1600 / -10      +3051.4 / +69.2  SE, SE
-ring                out  1600 / -50       730.2 / -13.6    1600 / -50      +3051.4 / +32.1  NE, SE
-``core_rst_n``      in   420 / -20        378.5 / +86.5    420 / -20       +434.5 / +117.2  NW, SE
-scan, core chains   in   425 / -50        617.6 / +14.9    **620** / -50   **-8.8** / +38.2 NE, SW
-scan, ring chain    in   425 / -50        594.3 / +6.4     **595** / -50   **-8.8** / +38.2 NW, SE
-scan, core chains   out  375 / -50        596.3 / +14.2    **600** / -50   +106.7 / +94.2   NW, SE
-scan, ring chain    out  375 / -50        597.0 / +33.4    **600** / -50   +106.7 / +94.2   NE, SE
+depth               in   440 / -20        472.9 / -24.4    **475 / -25**   +290.6 / +67.9   SW, NE
+``depth_written``   out  400 / -60        193.3 / +35.3    400 / -60       +426.2 / +101.3  NW, SW
+query               in   400 / -20        455.9 / +67.2    **460** / -20   +160.5 / +76.7   NW, SW
+count               out  360 / -60        238.7 / -54.6    360 / -60       +472.0 / +58.7   NW, SE
+crossbar            in   280 / +10        453.4 / -14.1    **455 / -15**   +298.0 / +69.7   SW, NE
+crossbar            out  240 / -30        308.8 / -8.1     **310** / -30   +447.8 / +59.7   SW, SW
+``xbar_in_ready``   out  700 / -30        598.7 / +77.0    700 / -30       +277.2 / +100.7  SE, NE
+pass control        in   290 / +10        336.8 / +46.8    **340** / +10   +529.6 / +96.1   NW, SW
+pass control        out  250 / -30        136.9 / -14.1    250 / -30       +612.3 / +23.1   SW, SE
+ring                in   1600 / -10       468.1 / +39.1    1600 / -10      +3136.6 / +56.1  SE, SE
+ring                out  1600 / -50       730.2 / -13.6    1600 / -50      +3136.6 / +46.0  NE, SE
+``core_rst_n``      in   420 / -20        378.5 / +86.5    420 / -20       +427.6 / +115.6  NW, SE
+scan, core chains   in   425 / -50        617.6 / +14.9    **620** / -50   +30.2 / +39.4    NE, SW
+scan, ring chain    in   425 / -50        594.3 / +6.4     **595** / -50   +30.2 / +39.4    NW, SE
+scan, core chains   out  375 / -50        596.3 / +14.2    **600** / -50   +115.6 / +95.1   NW, SE
+scan, ring chain    out  375 / -50        597.0 / +33.4    **600** / -50   +115.6 / +95.1   NE, SE
 =================== ==== ================ ================ =============== ================ ====================
 
 Bold figures changed, or miss. Crossbar inputs include ``xbar_out_ready``;
@@ -343,10 +343,15 @@ unchanged. The scan figures of the ``func`` mode come from the engine's
 functional constraints, which give its scan ports the default budgets. In
 ``flat-routed-1`` the slice's chain inputs took them through about 500 ps of
 hold buffers and missed by 174.2 ps, and the crossbar inputs' hold missed by
-7.9 ps. Both levels are now built against the revised set, and in
-``flat-routed-2`` only the functional scan inputs of the north slices miss,
-by 8.8 ps: they arrive 11.7 ps after the 620 ps budget, over about 206 um of
-wire from the engine's south edge (flat timing record).
+7.9 ps. Both levels are now built against the revised set. In
+``flat-routed-2`` the functional scan inputs of the north slices still
+missed, by 8.8 ps, over about 206 um of wire from the engine's south edge;
+with the engine's ECO asking 40 ps of setup margin (flat timing record)
+every interface has positive flat slack in ``flat-routed-7``. There, two
+interfaces still go past their budget, with the slack above at the slice:
+the ring chain's scan input arrives at 602.2 ps against 595, and its scan
+output asks 603.6 ps against 600 (``make flat-budgets``). The set is not
+revised for them.
 
 What was checked
 ~~~~~~~~~~~~~~~~
