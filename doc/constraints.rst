@@ -311,9 +311,10 @@ the first budgets gave it. The shift mode takes the same ``-min`` values; its
 
 Times in ps. "Asked" is the worst placement's figure in ``flat-routed-1``,
 "slack" the worst instance's flat slack through that interface in the last
-flat run of both levels (``flat-routed-7``: ``engine-final-10`` with
-``slice-final-8``; setup at SS, hold at FF, both in ``func``), and the last
-column the placement that asked most in ``flat-routed-1``.
+flat run of both levels (``flat-routed-8``: ``engine-final-11`` with
+``slice-final-9``, both of the release run ``release-6``; setup at SS,
+hold at FF, both in ``func``), and the last column the placement that
+asked most in ``flat-routed-1``.
 
 =================== ==== ================ ================ =============== ================ ====================
 interface           dir  before -max/-min asked -max/-min  after -max/-min flat setup/hold  worst -max, -min
@@ -347,7 +348,7 @@ hold buffers and missed by 174.2 ps, and the crossbar inputs' hold missed by
 ``flat-routed-2`` the functional scan inputs of the north slices still
 missed, by 8.8 ps, over about 206 um of wire from the engine's south edge;
 with the engine's ECO asking 40 ps of setup margin (flat timing record)
-every interface has positive flat slack in ``flat-routed-7``. There, two
+every interface has positive flat slack in ``flat-routed-8``. There, two
 interfaces still go past their budget, with the slack above at the slice:
 the ring chain's scan input arrives at 602.2 ps against 595, and its scan
 output asks 603.6 ps against 600 (``make flat-budgets``). The set is not

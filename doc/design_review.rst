@@ -111,9 +111,10 @@ First round
        record "Own layout checks", section "Feed points") and on the global
        route of ``engine-final-1`` (commit ``a12c184``). At the frozen
        outline: slice ``signoff`` ir 0.32% with the via-stack points as its
-       sources (``signoff-slice-13`` on ``slice-final-8``), and ``make
+       sources (``signoff-slice-14`` on ``slice-final-9``), and ``make
        feed-points`` finds 288 of 288 points per net in all four placements
-       of ``engine-final-10`` (commit ``5fc8b4d``)
+       of ``engine-final-11`` (both of the release run ``release-6``,
+       commit ``5fc8b4d``)
    * - R9
      - The macro's Liberty gives 2.85 mW per SRAM clocked every cycle, above
        the 2 mW estimate; adding 2 mW more would count it twice.
@@ -148,8 +149,9 @@ First round
        ``00def82``): every interface's hold holds at FF (depth inputs +66.0
        ps, crossbar inputs +72.3 ps), skew 95.7 ps at SS, and only the north
        slices' functional scan inputs miss setup, by 8.8 ps. With the
-       engine's ECO asking 40 ps of setup margin, run ``flat-routed-7``
-       (``engine-final-10`` with ``slice-final-8``, commit ``5fc8b4d``)
+       engine's ECO asking 40 ps of setup margin, run ``flat-routed-8``
+       (``engine-final-11`` with ``slice-final-9``, release run
+       ``release-6``, commit ``5fc8b4d``)
        passes both modes at SS and FF: every interface's hold holds at FF
        (depth inputs +67.9 ps, crossbar inputs +69.7 ps), setup +17.9 ps at
        SS, skew 92.9 ps at SS

@@ -659,3 +659,16 @@ scan input arrives at 602.2 ps against its 595 ps budget and the ring
 chain's scan output asks 603.6 against 600, with the slack above at the
 slice; every other interface is within its budget (the core chains' scan
 inputs at 607.9 against 620).
+
+``flat-routed-8``: the release run
+----------------------------------
+
+``make flat-checks`` inside the release run ``release-6`` (commit
+``5fc8b4d``), on ``engine-final-11`` with ``slice-final-9``: the same
+figures as ``flat-routed-7`` to the tenth of a picosecond, since both
+levels' final databases are bit for bit those of that run. All four
+sessions pass (``func`` at SS +17.9 ps, hold +7.2 ps at FF; ``shift`` at
+SS +757.3 ps), and the clock insertion check at SS and FF (latest sink
+484.8 ps, core clock skew 92.9 and 62.5 ps). ``make flat-budgets`` on its
+tables gives ``flat-routed-7``'s table line for line; the constraints
+document's budget table takes its slack column from it.

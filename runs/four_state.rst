@@ -95,6 +95,11 @@ and 98 s for the engine, build included::
   long: XSIM PASS
   XSIM PASS
 
+In the release run ``release-6`` (commit ``5fc8b4d``, ``make signoff``,
+which calls both targets), all three runs pass on the final netlists of
+``slice-final-9`` and ``engine-final-11`` as on the RTL (``XSIM PASS``
+three times at each level).
+
 The first netlist runs failed on ``scan_out`` alone, 493 unknown samples in
 every run. In a netlist, ``scan_out`` is the last flop of a stitched chain,
 which holds functional data without a reset, so it is now reported as data
@@ -117,5 +122,4 @@ Not covered
 - Only idle inputs after reset are simulated. Icarus resolves an unknown
   ``if`` condition to the else branch, so the RTL run can miss an unknown
   that the netlist runs show.
-- The netlist runs have no delays, and ``make signoff`` does not yet call
-  them.
+- The netlist runs have no delays.

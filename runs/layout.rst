@@ -539,3 +539,12 @@ Engine
   at FF, 0.98% IR drop, 48.06 mW); the record's setup and hold were
   renewed from it (``--record --only slack``, commit after ``5fc8b4d``).
   Flat timing ``flat-routed-7`` passes in all four sessions.
+
+``engine-final-11``
+  The engine of the release run ``release-6`` (commit ``5fc8b4d``, clean
+  checkout, 8 threads), built against the views of ``slice-final-9``
+  (the slice of the same run, bit for bit ``slice-final-8``). Its final
+  database and netlist are bit for bit ``engine-final-10``'s; its rounds
+  went as that build's did (release record). Sign-off ``signoff-engine-12``
+  in the run and ``signoff-engine-13`` with the release bars (release
+  record). Flat timing ``flat-routed-8``.

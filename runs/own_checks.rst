@@ -156,6 +156,21 @@ Broken inputs:
 
     FAIL oqe_slice: utilization 0.480 outside 0.50 to 0.75
 
+Release run
+-----------
+
+``make own-checks`` inside the release run ``release-6`` (commit
+``5fc8b4d``), on ``slice-final-9`` and ``engine-final-11``::
+
+  oqe_slice                   11504     5897     5530    22931   24.1%
+  oqe_engine spine             6801     6195     1783    14779   12.1%
+  engine with 4 slices        52817    29783    23903   106503   22.4%
+  PASS SLVT: at most 28% at each level and over the engine
+  PASS feed points: the sources of oqe_slice are the engine's via stacks on all 4 copies
+  PASS oqe_slice: floorplan and scan
+  oqe_engine: channel between north and south slices 4.320 um
+  PASS oqe_engine: floorplan and scan
+
 Not checked
 -----------
 

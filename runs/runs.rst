@@ -36,6 +36,8 @@ run                          level  stage        WNS (ps)  TNS (ps) hold    over
 ``slice-final-8``            slice  routed, ECO3 +15.2     0        +4.8    none       0       85.266 x 196.56        22,931
 ``engine-final-9``           engine routed, ECO2 see (f)   see (f)  see (f) none       see (f) 200.556 x 401.76       see (f)
 ``engine-final-10`` (g)      engine routed, ECO3 +49.2     0        +10.3   none       0       200.556 x 401.76       14,779
+``slice-final-9``            slice  routed, ECO3 +15.2     0        +4.8    none       0       85.266 x 196.56        22,931
+``engine-final-11``          engine routed, ECO3 +49.2     0        +10.3   none       0       200.556 x 401.76       14,779
 ============================ ====== ============ ========= ======== ======= ========== ======= ====================== ======
 
 Inputs of each run:
@@ -99,6 +101,12 @@ Inputs of each run:
   through the third round at commit ``5fc8b4d`` (the RSZ-0074 fallback),
   then the final stage, 8 threads; figures from ``signoff-engine-11`` (all
   checks, every one passing but ``record``). Flat timing ``flat-routed-7``.
+- ``slice-final-9`` and ``engine-final-11``: the two levels of the release
+  run ``release-6`` (commit ``5fc8b4d``, clean checkout, 8 threads), bit for
+  bit the databases of ``slice-final-8`` and ``engine-final-10``; figures
+  from ``signoff-slice-14`` and ``signoff-engine-12``, and with the release
+  bars ``signoff-slice-15`` and ``signoff-engine-13``. Flat timing
+  ``flat-routed-8``.
 - ``slice-input-transition-1``: ``make input-transition-probe`` on
   ``slice-final-6`` (constraints document, section "Input transition").
 

@@ -32,6 +32,12 @@ engine 476, 798, 798, 799 in each slice, Verilator 1,181 to 2,240 SCAN PASS 131,
        and 58, 1,116, 1,117, 1,117
 ====== ================================= ========= ============== ========= =========
 
+In the release run ``release-6`` (commit ``5fc8b4d``), on
+``slice-final-9`` and ``engine-final-11``, both targets pass with the same
+chain lengths: ``SCAN PASS`` on the slice's 4 chains and on all 20 of the
+engine (every chain 0 wrong and 0 unknown bits, its delay equal to its
+traced length).
+
 Every traced chain matched its report flop for flop, every scan flop was on a
 chain (2,871 in the slice, 3,408 in the spine), and the ten flops without scan
 are the reset synchronizers'. The measured delay equalled the traced length on
