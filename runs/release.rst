@@ -24,6 +24,9 @@ run             commit        how it ended
 ``release-4``   ``fc2f265``   see below
 ``release-5``   ``26ccf97``   stopped after 4 h 36 min in the engine's third ECO
                               round (RSZ-0074); see below
+``release-6``   ``5fc8b4d``   completed in 5 h 2 min, status 0; both levels
+                              SIGNOFF PASS, and again with the release bars;
+                              see below
 =============== ============= ====================================================
 
 ``release-4``
@@ -233,4 +236,116 @@ The worst functional setup path at SS is now inside ``u_slice_sw``'s
 reprojection multiplier, no longer a scan input. The clock insertion check
 passes: core clock from 391.9 to 484.8 ps at SS (skew 92.9 ps) and from
 248.8 to 311.3 ps at FF (62.5 ps), ring clock skew 34.9 and 35.8 ps.
+
+``release-6``
+-------------
+
+``make -k -j3 signoff`` in a fresh clone of commit ``5fc8b4d`` (the ECO's
+RSZ-0074 fallback), ``build`` a link to an empty folder, started at
+00:10:15 UTC; ``SIGNOFF_FLAGS`` at its default, ``--record``. While it ran,
+the sign-off of each level with the release bars ran from a second clone,
+at the commit that holds the record that ``--release`` compares with
+(``signoff run ... -D build=<the run's build> --out
+<build>/signoff_release/LEVEL --release``); the slice's once its views were
+written, the engine's once its final database was.
+
+The slice (run ``slice-final-9``): synthesis to GDS with its three ECO
+rounds and its views in 2 h 53 min (00:10 to 03:03 UTC; detailed routing
+44 min, the three ECO rounds 1 h 41 min). Its databases are bit for bit
+those of ``slice-final-7`` and ``slice-final-8`` (the same checksums of
+``3_place.odb``, ``4_cts.odb``, ``5_6_eco.odb``, ``6_final.odb``, the final
+netlist and the four views). The fallback did not trigger in its rounds.
+Sign-off in the run (``signoff-slice-14``, ``--record``): **SIGNOFF PASS**,
+28 checks, with ``runs/signoff.csv`` left unchanged (the figures are those
+recorded from ``release-4``). With the release bars (``signoff-slice-15``,
+4 threads, 53 min): **SIGNOFF PASS**, 29 checks, ``record`` among them;
+setup +15.2 ps at SS, hold +4.8 ps at FF, 10.74 mW.
+
+The engine (run ``engine-final-11``), from synthesis against those views
+to GDS in 1 h 26 min (03:03 to 04:29 UTC; detailed routing 16 min). Its
+first ECO round stopped on DRT-1231 and routed every signal net again
+(13,233 nets, 71 violations left), as in ``release-5``; the second routed
+1,237 nets; the third stopped once on RSZ-0074 on
+``u_spine/u_window/net4169``, took that net's wire out and repaired again
+on trees from placement, as on the copy (``engine-final-10``). Its final
+database and netlist are bit for bit those of ``engine-final-10``.
+Sign-off in the run (``signoff-engine-12``, ``--record``, after the
+slice's): **SIGNOFF PASS**, 29 checks, ``levels`` among them; setup
++49.2 ps at SS, hold +10.3 ps at FF, 48.06 mW with four slices, IR drop
+0.98%, every figure equal to ``signoff-engine-11``'s on ``engine-final-10``.
+It wrote the engine's figures into the clone's ``runs/signoff.csv``: setup
+and hold as recorded from ``engine-final-10`` (commit ``8d7bbd8``), and
+cell area, power and wire length of this engine in place of
+``engine-final-7``'s (all within 0.5% of them); that file is now the
+record. With the release bars (``signoff-engine-13``, 6 threads, 54 min,
+beside the run's own from 04:29 UTC, from a clone of commit ``4cb46fe``
+whose record held setup and hold from ``engine-final-10``): **SIGNOFF
+PASS**, 30 checks, ``record`` and ``levels`` among them.
+
+Flat timing of both levels in the run (``flat-routed-8``, ``make
+flat-checks``): the figures of ``flat-routed-7`` to the tenth of a
+picosecond, all four sessions and the clock insertion check at SS and FF
+passing:
+
+=========== ========= ========== ========= ==========
+session     setup WNS setup TNS  hold WNS  hold TNS
+=========== ========= ========== ========= ==========
+func SS     +17.9     0          +23.5     0
+func FF     +175.1    0          +7.2      0
+shift SS    +757.3    0          +23.5     0
+shift FF    +844.2    0          +7.2      0
+=========== ========= ========== ========= ==========
+
+Core clock from 391.9 to 484.8 ps at SS (skew 92.9 ps) and from 248.8 to
+311.3 ps at FF (62.5 ps). ``make flat-budgets`` on its tables gives the
+table of ``flat-routed-7`` line for line.
+
+The rest of the run passed: the four-state simulation of the RTL and of
+both final netlists (``XSIM PASS``, three runs each), the slice port
+checker (``SLICE PORTS PASS``), the scan flush at both levels (``SCAN
+PASS``, 4 and 20 chains), the own checks (SLVT 24.1% in the slice, 12.1%
+in the spine, 22.4% over the engine; feed points; floorplan and scan at
+both levels) and the hand-off views of both levels (10 files and a
+manifest each, copied to ``runs/handoff/``). The make ended at
+05:12:32 UTC with status 0 after **5 h 2 min** (18,137 s), the release
+sign-offs beside it from 03:05 and 04:29 UTC; the engine's release sign-off
+ended at 05:23 UTC.
+
+Against the figures that the README gave before this run (``slice-final-6``
+with ``signoff-slice-11``, ``engine-final-4`` with ``signoff-engine-6``,
+``flat-routed-2``):
+
+==================================== =============== ================
+figure                               before          ``release-6``
+==================================== =============== ================
+slice setup at SS / hold at FF       +18.0 / +4.6 ps +15.2 / +4.8 ps
+engine setup at SS / hold at FF      +13.3 / +10.3   +49.2 / +10.3 ps
+flat ``func`` setup at SS            -8.8 ps         +17.9 ps
+flat hold at FF                      +7.4 ps         +7.2 ps
+core-clock skew, SS / FF             95.7 / 64.8 ps  92.9 / 62.5 ps
+latest sink, SS                      488.7 ps        484.8 ps
+engine clock-pin slew at TT          27.1 ps         55.7 ps
+engine port skew                     27.8 ps         18.9 ps
+engine IR drop                       0.81%           0.98%
+spine cells placed                   13,863          14,779
+spine lockup latches                 245             227
+spine hold buffers after the tree    592             726
+power with four slices               48.1 mW         48.06 mW
+==================================== =============== ================
+
+Each difference has its cause in a commit after those runs: the slice's
+setup moved with the global route's layer adjustment and the ECO rounds on
+the extraction (``release-4``, above); the engine's setup and the flat
+figure with the ECO's 40 ps margin (flat timing record); the engine's
+cells, latches and hold buffers with the engine rebuilt from synthesis
+against views with the 150 ps input limit (commits ``1e564dd``,
+``8d87148``), which changes its placement, tree and chain order. The
+README's 0.81% IR drop was ``signoff-engine-4``'s, which counted no power
+in the slices; ``signoff-engine-6``, the sign-off that the README named
+beside it, read 1.05% on the same layout, so the README's figure was wrong
+there, and the engine's drop went down, not up. The clock-pin
+slew at TT nearly doubled, on the first stage of the depth router's port
+reset synchronizer (``u_spine/u_depth_router/u_port_reset_sync``), and
+stays within its 60 ps; its cause was not looked into. The README now
+gives this run's figures.
 

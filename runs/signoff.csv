@@ -1,7 +1,7 @@
 name,figure,value
 oqe_engine,bench_queries_per_kcycle,1000
 oqe_engine,bench_query_latency_cycles,10
-oqe_engine,cell_area_um2,2533.45
+oqe_engine,cell_area_um2,2535.8
 oqe_engine,core_area_um2,79709
 oqe_engine,die_area_um2,80575.4
 oqe_engine,excepted_endpoints,722
@@ -9,11 +9,11 @@ oqe_engine,exceptions,12
 oqe_engine,hold_slack_ns,0.010327
 oqe_engine,max_delays_ns,10.943
 oqe_engine,period_ns,0.943
-oqe_engine,power_mw,48.0516
+oqe_engine,power_mw,48.0629
 oqe_engine,setup_slack_ns,0.049189
 oqe_engine,synth_cells,12177
 oqe_engine,timed_endpoints,17047
-oqe_engine,wire_length_um,229909
+oqe_engine,wire_length_um,229913
 oqe_slice,bench_queries_per_kcycle,1000
 oqe_slice,bench_query_latency_cycles,10
 oqe_slice,cell_area_um2,3093.93
