@@ -22,12 +22,12 @@ of it, with `build` a link to an empty folder (run `release-6`,
 their routed ECO rounds. Both give **SIGNOFF PASS** in both modes: the slice
 of run `slice-final-9` (`signoff-slice-14`) and the engine of run
 `engine-final-11`, built against that slice's views (`signoff-engine-12`);
-their figures are the record in `runs/signoff.csv`, committed with this README. With
-the release bars (`signoff run --release` on the same databases, run beside
-the make from a checkout of commit `4cb46fe`, whose record already held
-these figures within its 2%) both give **SIGNOFF PASS** again
-(`signoff-slice-15`, `signoff-engine-13`). Flat timing across both levels passes in both modes
-at SS and FF (`flat-routed-8`: `func` setup +17.9 ps at SS, hold +7.2 ps at
+their figures are the record in `runs/signoff.csv`, committed with this
+README. With the release bars (`signoff run --release` on the same
+databases, run beside the make from a checkout of commit `4cb46fe`, whose
+record already held these figures within its 2%) both give **SIGNOFF
+PASS** again (`signoff-slice-15`, `signoff-engine-13`). Flat timing across
+both levels passes in both modes at SS and FF (`flat-routed-8`: `func` setup +17.9 ps at SS, hold +7.2 ps at
 FF), and so does the clock insertion check (latest sink 484.8 ps, core-clock
 skew 92.9 ps at SS and 62.5 ps at FF). Nothing is pending: `signoff/pending`
 is empty.
@@ -44,16 +44,15 @@ names its run; `runs/runs.rst` gives each run's commit and inputs,
 - **Slice** (run `slice-final-9`, sign-off `signoff-slice-14`):
   **SIGNOFF PASS** in both modes, against the revised constraint set, 28
   checks with `record` not applicable in the run that writes it, and 29
-  with the release bars (`signoff-slice-15`); setup +15.2 ps at SS, hold +4.8 ps at FF, 10.74 mW. Its
-  databases are bit for bit those of `slice-final-7` and `slice-final-8`,
+  with the release bars (`signoff-slice-15`); setup +15.2 ps at SS, hold
+  +4.8 ps at FF, 10.74 mW. Its databases are bit for bit those of `slice-final-7` and `slice-final-8`,
   the slices of the release runs before (`release-4`, `release-5`).
 - **Engine** (run `engine-final-11`, with the views of `slice-final-9`):
   **SIGNOFF PASS** in both modes, 29 checks in the recording run
   (`signoff-engine-12`) and 30 with the release bars (`signoff-engine-13`),
-  each after
-  the slice's so that `levels` finds the slice's sign-off of the GDS that
-  the engine holds); setup +49.2 ps at SS, hold +10.3 ps at FF, 48.06 mW
-  with four slices. The third ECO round stopped once on RSZ-0074 and went
+  each run after the slice's, so that `levels` finds the slice's sign-off
+  of the GDS that the engine holds; setup +49.2 ps at SS, hold +10.3 ps at
+  FF, 48.06 mW with four slices. The third ECO round stopped once on RSZ-0074 and went
   on by the fallback of commit `5fc8b4d`.
 - **Flat timing across both levels** (`flat-routed-8`, routed and
   extracted, `make flat-checks` inside the release run): all four sessions
