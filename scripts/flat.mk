@@ -4,6 +4,7 @@
 OQE_BUILD ?= $(CURDIR)/build
 FLOW_HOME ?= /opt/orfs/flow
 STA ?= sta
+PYTHON ?= python3
 FLAT_BUILD ?= $(OQE_BUILD)/flat
 FLAT_THREADS ?= 1
 FLAT_SLICE_FINAL ?= $(OQE_BUILD)/oqe_slice/final
@@ -51,19 +52,13 @@ $(CLOCK_INSERTION_TARGETS): clock-insertion-%:
 	@$(call flat_session,func,$*,clock_$*,clock_insertion.tcl,^(annotation|core_clk|ring_clk|CLOCK INSERTION))
 
 # SLICE BUDGETS AGAINST THE FLAT TIMING
-# Reads the boundary tables of 'make flat-timing' and shows, for each slice
-# interface, the placement with the least margin against the slice's budget
-# (-max at SS, -min at FF).
-FLAT_BUDGET_MODE ?= func
-
+# Reads the boundary tables of 'make flat-timing' in both modes and fails
+# where any placed slice asks more of an interface than the slice's budget
+# gives (a later input or an earlier required output than -max, an earlier
+# one than -min), at SS and at FF.
 .PHONY: flat-budgets
 flat-budgets:
-	@for corner in SS FF; do \
-	  test -r $(FLAT_BUILD)/$(FLAT_BUDGET_MODE)_$$corner/boundary.tsv || \
-	    { echo "no table for $(FLAT_BUDGET_MODE) $$corner: run make flat-timing-$(FLAT_BUDGET_MODE)_$$corner"; exit 1; }; \
-	done
-	@awk -F '\t' -f $(CURDIR)/scripts/flat_budgets.awk $(FLAT_BUILD)/$(FLAT_BUDGET_MODE)_SS/boundary.tsv \
-	  $(FLAT_BUILD)/$(FLAT_BUDGET_MODE)_FF/boundary.tsv | tee $(FLAT_BUILD)/budgets_$(FLAT_BUDGET_MODE).txt
+	$(PYTHON) $(CURDIR)/scripts/flat_budgets.py $(FLAT_BUILD)
 
 # FLAT TIMING BEFORE DETAILED ROUTING
 # 'make flat-export' writes the engine's netlist and placement-estimated SPEF
