@@ -205,6 +205,35 @@ engine-final: engine-eco
 	mkdir -p $(ENGINE_FINAL)
 	for file in $(FINAL_FILES); do $(call copy_changed,$(ENGINE_RESULTS)/$$file,$(ENGINE_FINAL)/$$file) || exit 1; done
 
+# SCAN PORT ECO
+# Release 1.1 starts from release 1.0's final engine and brings the scan runs
+# between the engine's ports and the slices' scan pins within the slice's
+# budgets (scripts/scan_eco.tcl), in a flow variant of its own. The flow's
+# final report then extracts the result and the merge writes its GDS.
+ECO_VARIANT := scan_eco
+ENGINE_ECO_RESULTS := $(ENGINE_WORK)/results/asap7/oqe_engine/$(ECO_VARIANT)
+ENGINE_ECO_FINAL := $(OQE_BUILD)/oqe_engine_eco/final
+ENGINE_ECO_FLOW = $(ENGINE_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_START_FILES := 6_final.odb 6_final.sdc 6_final.spef
+
+.PHONY: engine-scan-eco
+engine-scan-eco: engine-final
+	$(MAKE) --no-print-directory $(ENGINE_ECO_RESULTS)/6_final.gds
+	mkdir -p $(ENGINE_ECO_FINAL)
+	$(call copy_changed,$(ENGINE_FINAL)/1_2_yosys.v,$(ENGINE_ECO_FINAL)/1_2_yosys.v)
+	for file in $(filter-out 1_2_yosys.v,$(FINAL_FILES)) scan_eco_cells.txt scan_eco_moved.txt; do \
+	  $(call copy_changed,$(ENGINE_ECO_RESULTS)/$$file,$(ENGINE_ECO_FINAL)/$$file) || exit 1; \
+	done
+
+$(ENGINE_ECO_RESULTS)/6_final.gds: $(addprefix $(ENGINE_RESULTS)/,$(ECO_START_FILES)) scripts/scan_eco.tcl \
+  scripts/read_extracted.tcl
+	rm -rf $(ENGINE_ECO_RESULTS)
+	mkdir -p $(ENGINE_ECO_RESULTS)
+	for file in $(ECO_START_FILES); do cp $(ENGINE_RESULTS)/$$file $(ENGINE_ECO_RESULTS)/start$${file#6_final} || exit 1; done
+	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/6_final.sdc
+	$(ENGINE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/scan_eco.tcl RUN_LOG_NAME_STEM=6_0_scan_eco
+	$(ENGINE_ECO_FLOW) do-6_report do-gds
+
 engine-check: engine-place
 	$(OPENROAD) -python -exit scripts/check_floorplan.py oqe_engine \
 	  $(ENGINE_RESULTS)/3_place.odb flow/oqe_engine/config.mk
@@ -294,7 +323,16 @@ model-test:
 # read the final databases wait for both levels' final stages, so that 'make
 # -j signoff' starts them only once the databases exist; FINAL_AFTER= runs
 # them on the databases already in the build.
-FINAL_AFTER ?= slice-abstract engine-final
+# Release 1.1's checks read the ECO's engine. ENGINE_CHECKED=$(ENGINE_FINAL)
+# with FINAL_AFTER=slice-abstract engine-final points them at release 1.0's.
+ENGINE_CHECKED ?= $(ENGINE_ECO_FINAL)
+FINAL_AFTER ?= slice-abstract engine-scan-eco
+HANDOFF_AFTER ?= $(FINAL_AFTER)
+SCAN_ENGINE_DB ?= $(ENGINE_CHECKED)/6_final.odb
+XSIM_ENGINE_NETLIST ?= $(ENGINE_CHECKED)/6_final.v
+FINAL_ENGINE_DB ?= $(ENGINE_CHECKED)/6_final.odb
+FLAT_ENGINE_FINAL ?= $(ENGINE_CHECKED)
+HANDOFF_ENGINE_FINAL ?= $(ENGINE_CHECKED)
 include tests/scan/scan.mk
 include tests/xsim/xsim.mk
 include scripts/flat.mk
@@ -303,15 +341,16 @@ include scripts/handoff.mk
 include tb/slice_ports.mk
 
 # SIGN-OFF
-# Both levels to GDS with their ECO stages, signoff at both levels, flat
-# timing with the clock check, the scan flush at both levels, the four-state
-# simulation and the own checks. Each level's signoff has a folder of its
-# own, since a run empties its folder.
+# Both levels to GDS with their ECO stages and release 1.1's scan port ECO,
+# signoff of the slice and of the ECO's engine, flat timing with the clock
+# and budget checks, the scan flush at both levels, the four-state
+# simulation, the slice port checker, the own checks and the hand-off views.
+# Each signoff run has a folder of its own, since a run empties its folder.
 SIGNOFF_OUT ?= $(OQE_BUILD)/signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff-slice signoff-engine flat-checks
+.PHONY: signoff signoff-slice signoff-engine signoff-engine-1.0 flat-checks
 signoff: signoff-slice signoff-engine flat-checks scan-flush-slice scan-flush-engine xsim xsim-slice-final \
   xsim-engine-final slice-ports own-checks handoff
 
@@ -322,14 +361,22 @@ signoff-slice: slice-abstract
 # The engine's check 'levels' reads the slice's report of the same GDS, so
 # the engine's run follows the slice's; SIGNOFF_ENGINE_AFTER= runs it alone.
 SIGNOFF_ENGINE_AFTER ?= signoff-slice
-signoff-engine: engine-final $(SIGNOFF_ENGINE_AFTER)
+signoff-engine: engine-scan-eco $(SIGNOFF_ENGINE_AFTER)
+	$(MAKE) --no-print-directory engine-views-check
+	$(SIGNOFF) run signoff/oqe_engine_eco.toml -D build=$(OQE_BUILD) --out $(SIGNOFF_OUT)/oqe_engine_eco \
+	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# Release 1.0's engine, as it was signed off
+signoff-engine-1.0: engine-final $(SIGNOFF_ENGINE_AFTER)
 	$(MAKE) --no-print-directory engine-views-check
 	$(SIGNOFF) run signoff/oqe_engine.toml -D build=$(OQE_BUILD) --out $(SIGNOFF_OUT)/oqe_engine \
 	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-flat-checks: engine-final
+# The budget check reads the tables of all four flat timing sessions.
+flat-checks: $(FINAL_AFTER)
 	$(MAKE) --no-print-directory engine-views-check
 	$(MAKE) --no-print-directory -k -j6 flat-timing clock-insertion
+	$(MAKE) --no-print-directory flat-budgets
 
 # A checkout laid anew over a kept build: dates from the commits, so that
 # only stages whose inputs changed run again.

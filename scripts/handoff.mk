@@ -52,8 +52,11 @@ engine-abstract: $(HANDOFF_AFTER)
 
 # HAND-OFF FOLDERS
 # Each level's folder is written anew, and the SDCs are the ones that the
-# level's sign-off configuration names for its modes.
-handoff_level = $(PYTHON) scripts/handoff.py $(1) $(HANDOFF)/$(1) --run '$(2)' --toml signoff/$(1).toml \
+# level's sign-off configuration names for its modes (release 1.0's engine:
+# HANDOFF_TOML_oqe_engine=signoff/oqe_engine.toml).
+HANDOFF_TOML_oqe_slice ?= signoff/oqe_slice.toml
+HANDOFF_TOML_oqe_engine ?= signoff/oqe_engine_eco.toml
+handoff_level = $(PYTHON) scripts/handoff.py $(1) $(HANDOFF)/$(1) --run '$(2)' --toml $(HANDOFF_TOML_$(1)) \
   gds=$(3)/6_final.gds lef=$(4)/$(1).lef lib_SS=$(4)/$(1)_SS.lib lib_TT=$(4)/$(1)_TT.lib lib_FF=$(4)/$(1)_FF.lib \
   netlist=$(3)/6_final.v spef=$(3)/6_final.spef
 

@@ -87,6 +87,15 @@ def commit():
     return f"commit {head}" + (", with local changes" if changed else "")
 
 
+# Modes may stand in a file that the configuration includes.
+def configured_modes(path):
+    configuration = tomllib.loads(path.read_text())
+    modes = list(configuration.get("mode", []))
+    for included in configuration.get("include", []):
+        modes += configured_modes(Path(included))
+    return modes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
@@ -114,8 +123,7 @@ def main():
     if missing:
         fail("missing " + ", ".join(missing))
 
-    configuration = tomllib.loads(options.toml.read_text())
-    modes = [(mode["name"], [Path(sdc).resolve() for sdc in mode["sdc"]]) for mode in configuration.get("mode", [])]
+    modes = [(mode["name"], [Path(sdc).resolve() for sdc in mode["sdc"]]) for mode in configured_modes(options.toml)]
     if not modes:
         fail(f"{options.toml} names no mode")
     mode_files = [sdc for _, files in modes for sdc in files]

@@ -1,0 +1,18 @@
+include = ["signoff/oqe_engine.limits.toml", "signoff/oqe_engine.power.toml", "signoff/oqe_engine.common.toml"]
+
+# Release 1.1: release 1.0's final engine with the scan port ECO
+# (scripts/scan_eco.tcl). Its own target is 'make flat-budgets' passing on
+# it. -D build=FOLDER reads another build.
+[vars]
+build = "build"
+
+[files]
+synth = "$build/oqe_engine_eco/final/1_2_yosys.v"
+odb = "$build/oqe_engine_eco/final/6_final.odb"
+gds = "$build/oqe_engine_eco/final/6_final.gds"
+
+[frozen]
+start = "$build/oqe_engine/final/6_final.odb"
+keep = ["ports", "pins", "outline", "clock_tree", "logic", "placement"]
+except = ["place5412", "place5415", "place5416", "place5417", "place5480"]
+reason = "buffers on the scan runs to the north slices that the ECO resized to BUFx12f and the legalizer moved to make room, as scripts/scan_eco.tcl lists them in scan_eco_moved.txt; its new cells and the resized cells left in place move no start cell"
