@@ -14,6 +14,21 @@ oqe_engine,setup_slack_ns,0.049189
 oqe_engine,synth_cells,12177
 oqe_engine,timed_endpoints,17047
 oqe_engine,wire_length_um,229913
+oqe_engine_eco,bench_queries_per_kcycle,1000
+oqe_engine_eco,bench_query_latency_cycles,10
+oqe_engine_eco,cell_area_um2,2537.75
+oqe_engine_eco,core_area_um2,79709
+oqe_engine_eco,die_area_um2,80575.4
+oqe_engine_eco,excepted_endpoints,722
+oqe_engine_eco,exceptions,12
+oqe_engine_eco,hold_slack_ns,0.010331
+oqe_engine_eco,max_delays_ns,10.943
+oqe_engine_eco,period_ns,0.943
+oqe_engine_eco,power_mw,48.0793
+oqe_engine_eco,setup_slack_ns,0.049783
+oqe_engine_eco,synth_cells,12177
+oqe_engine_eco,timed_endpoints,17047
+oqe_engine_eco,wire_length_um,229924
 oqe_slice,bench_queries_per_kcycle,1000
 oqe_slice,bench_query_latency_cycles,10
 oqe_slice,cell_area_um2,3093.93
