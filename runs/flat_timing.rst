@@ -672,3 +672,32 @@ SS +757.3 ps), and the clock insertion check at SS and FF (latest sink
 484.8 ps, core clock skew 92.9 and 62.5 ps). ``make flat-budgets`` on its
 tables gives ``flat-routed-7``'s table line for line; the constraints
 document's budget table takes its slack column from it.
+
+``flat-routed-9`` to ``flat-routed-11``: the scan port ECO
+----------------------------------------------------------
+
+Flat timing and ``make flat-budgets`` on the three ECO runs of release 1.1,
+each the engine of its variant's results with ``slice-final-9`` (scan port
+ECO record): ``flat-routed-9`` on ``engine-eco-1`` (repeaters and LVT
+buffers), ``flat-routed-10`` on ``engine-eco-2`` (SLVT BUFx12f on the north
+runs, the committed rule) and ``flat-routed-11`` on ``engine-eco-3`` (SLVT
+buffers left as they were). All four sessions and the clock insertion
+check pass in each; the budget check fails in ``flat-routed-9`` (the north
+core chains' scan inputs at 628.2 ps against 620) and passes in the other
+two. ``flat-routed-10``, in ps:
+
+=========== ========= ========== ========= ==========
+session     setup WNS setup TNS  hold WNS  hold TNS
+=========== ========= ========== ========= ==========
+func SS     +16.5     0          +23.5     0
+func FF     +175.5    0          +7.2      0
+shift SS    +757.3    0          +23.5     0
+shift FF    +844.2    0          +7.2      0
+=========== ========= ========== ========= ==========
+
+The worst setup path is now ``scan_in[2]`` into ``u_slice_nw``'s
+``merge_word[74]/SI`` (+16.5 ps), 2.1 ps later at the slice pin than in
+``flat-routed-8`` by coupling from a rerouted neighbour; the multiplier
+path of ``flat-routed-8`` follows at +17.9 ps. Clock insertion is unchanged
+(latest sink 484.8 ps, core clock skew 92.9 and 62.5 ps), since the ECO
+touches no clock net. ``flat-routed-11`` reads +10.6 ps on the same path.
