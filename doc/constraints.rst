@@ -309,33 +309,36 @@ more than any placement, it stands, so that the spine keeps the margin that
 the first budgets gave it. The shift mode takes the same ``-min`` values; its
 ``-max`` budgets were all met with over 178 ps to spare and stand.
 
-Times in ps. "Asked" is the worst placement's figure in ``flat-routed-1``,
-"slack" the worst instance's flat slack through that interface in the last
-flat run of both levels (``flat-routed-8``: ``engine-final-11`` with
-``slice-final-9``, both of the release run ``release-6``; setup at SS,
-hold at FF, both in ``func``), and the last column the placement that
-asked most in ``flat-routed-1``.
+Times in ps. "Asked" is the worst placement's figure in ``flat-routed-1``.
+The last two columns come from the last flat run of both levels
+(``flat-routed-12``: ``engine-eco-5`` with ``slice-final-10``, both of the
+release run ``release-7``, all in ``func``): the worst of the four
+placements against ``-max`` (at SS) and against ``-min`` (at SS or FF),
+with the placement, and the worst instance's flat slack through the
+interface, setup at SS and hold at FF. ``make flat-budgets`` checks both
+modes at both corners and fails on any placement over budget; in that run
+it passes all 64 checks.
 
-=================== ==== ================ ================ =============== ================ ====================
-interface           dir  before -max/-min asked -max/-min  after -max/-min flat setup/hold  worst -max, -min
-=================== ==== ================ ================ =============== ================ ====================
-depth               in   440 / -20        472.9 / -24.4    **475 / -25**   +290.6 / +67.9   SW, NE
-``depth_written``   out  400 / -60        193.3 / +35.3    400 / -60       +426.2 / +101.3  NW, SW
-query               in   400 / -20        455.9 / +67.2    **460** / -20   +160.5 / +76.7   NW, SW
-count               out  360 / -60        238.7 / -54.6    360 / -60       +472.0 / +58.7   NW, SE
-crossbar            in   280 / +10        453.4 / -14.1    **455 / -15**   +298.0 / +69.7   SW, NE
-crossbar            out  240 / -30        308.8 / -8.1     **310** / -30   +447.8 / +59.7   SW, SW
-``xbar_in_ready``   out  700 / -30        598.7 / +77.0    700 / -30       +277.2 / +100.7  SE, NE
-pass control        in   290 / +10        336.8 / +46.8    **340** / +10   +529.6 / +96.1   NW, SW
-pass control        out  250 / -30        136.9 / -14.1    250 / -30       +612.3 / +23.1   SW, SE
-ring                in   1600 / -10       468.1 / +39.1    1600 / -10      +3136.6 / +56.1  SE, SE
-ring                out  1600 / -50       730.2 / -13.6    1600 / -50      +3136.6 / +46.0  NE, SE
-``core_rst_n``      in   420 / -20        378.5 / +86.5    420 / -20       +427.6 / +115.6  NW, SE
-scan, core chains   in   425 / -50        617.6 / +14.9    **620** / -50   +30.2 / +39.4    NE, SW
-scan, ring chain    in   425 / -50        594.3 / +6.4     **595** / -50   +30.2 / +39.4    NW, SE
-scan, core chains   out  375 / -50        596.3 / +14.2    **600** / -50   +115.6 / +95.1   NW, SE
-scan, ring chain    out  375 / -50        597.0 / +33.4    **600** / -50   +115.6 / +95.1   NE, SE
-=================== ==== ================ ================ =============== ================ ====================
+=================== ==== ================ ================ =============== ======================= ================
+interface           dir  before -max/-min asked -max/-min  after -max/-min worst -max / -min       flat setup/hold
+=================== ==== ================ ================ =============== ======================= ================
+depth               in   440 / -20        472.9 / -24.4    **475 / -25**   407.4 SW / +8.5 NW      +290.3 / +67.9
+``depth_written``   out  400 / -60        193.3 / +35.3    400 / -60       203.4 NW / +23.2 SE     +426.2 / +101.3
+query               in   400 / -20        455.9 / +67.2    **460** / -20   406.4 NE / +14.6 SW     +160.5 / +76.8
+count               out  360 / -60        238.7 / -54.6    360 / -60       222.2 SE / +8.1 SE      +472.0 / +58.7
+crossbar            in   280 / +10        453.4 / -14.1    **455 / -15**   258.9 SW / +16.0 NW     +298.0 / +69.7
+crossbar            out  240 / -30        308.8 / -8.1     **310** / -30   266.2 SE / +30.4 SW     +447.8 / +59.7
+``xbar_in_ready``   out  700 / -30        598.7 / +77.0    700 / -30       458.4 NE / +83.4 SE     +276.7 / +100.7
+pass control        in   290 / +10        336.8 / +46.8    **340** / +10   238.6 SE / +53.8 NW     +529.6 / +96.0
+pass control        out  250 / -30        136.9 / -14.1    250 / -30       143.0 NE / +0.2 SW      +612.3 / +23.1
+ring                in   1600 / -10       468.1 / +39.1    1600 / -10      457.9 SE / +27.1 SW     +3136.6 / +56.1
+ring                out  1600 / -50       730.2 / -13.6    1600 / -50      619.8 NE / -45.4 SE     +3136.6 / +46.0
+``core_rst_n``      in   420 / -20        378.5 / +86.5    420 / -20       260.1 NE / +44.3 SW     +427.6 / +115.6
+scan, core chains   in   425 / -50        617.6 / +14.9    **620** / -50   599.2 NW / +13.8 SW     +16.5 / +68.0
+scan, ring chain    in   425 / -50        594.3 / +6.4     **595** / -50   566.2 NW / +10.8 SE     +16.5 / +68.0
+scan, core chains   out  375 / -50        596.3 / +14.2    **600** / -50   562.1 NE / +42.2 SE     +180.8 / +95.3
+scan, ring chain    out  375 / -50        597.0 / +33.4    **600** / -50   543.8 NE / +46.3 SE     +180.8 / +95.3
+=================== ==== ================ ================ =============== ======================= ================
 
 Bold figures changed, or miss. Crossbar inputs include ``xbar_out_ready``;
 depth inputs are ``depth_valid``, ``depth_clear``, ``depth_index`` and
@@ -346,13 +349,16 @@ functional constraints, which give its scan ports the default budgets. In
 hold buffers and missed by 174.2 ps, and the crossbar inputs' hold missed by
 7.9 ps. Both levels are now built against the revised set. In
 ``flat-routed-2`` the functional scan inputs of the north slices still
-missed, by 8.8 ps, over about 206 um of wire from the engine's south edge;
-with the engine's ECO asking 40 ps of setup margin (flat timing record)
-every interface has positive flat slack in ``flat-routed-8``. There, two
-interfaces still go past their budget, with the slack above at the slice:
-the ring chain's scan input arrives at 602.2 ps against 595, and its scan
-output asks 603.6 ps against 600 (``make flat-budgets``). The set is not
-revised for them.
+missed, by 8.8 ps, over about 206 um of wire from the engine's south edge.
+Release 1.0 (``flat-routed-8``) had positive flat slack everywhere, but the
+ring chain's scan input at ``u_slice_nw`` arrived at 602.2 ps against 595,
+its scan output asked 603.6 ps against 600, and in ``shift`` the south
+slices' scan inputs arrived up to 24.0 ps before their ``-min`` of 0. The
+set was not revised for them: release 1.1's scan port ECO on the engine
+(scan port ECO record) brings every placement within it. In ``shift`` the
+scan inputs' worst is now +10.5 ps (``u_slice_se``, ring chain, at FF)
+against their ``-min`` of 0, and the ring outputs' -45.4 ps (``u_slice_se``,
+at SS) against -50.
 
 What was checked
 ~~~~~~~~~~~~~~~~

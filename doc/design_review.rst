@@ -154,7 +154,16 @@ First round
        ``release-6``, commit ``5fc8b4d``)
        passes both modes at SS and FF: every interface's hold holds at FF
        (depth inputs +67.9 ps, crossbar inputs +69.7 ps), setup +17.9 ps at
-       SS, skew 92.9 ps at SS
+       SS, skew 92.9 ps at SS. On that run the budget check (``make
+       flat-budgets``, failing on any placement over budget in either mode
+       at SS or FF) finds 8 placements of the scan interfaces over budget,
+       the north ring chain's by 7.2 and 3.6 ps and the south scan inputs'
+       shift ``-min`` by up to 24.0 ps. After release 1.1's scan port ECO on
+       the engine, run ``flat-routed-12`` (``engine-eco-5`` with
+       ``slice-final-10``, release run ``release-7``, commit ``0c2d870``):
+       all 64 interface checks pass, and flat timing passes both modes at
+       SS and FF (setup +16.5 ps at SS, hold +7.2 ps at FF, skew 92.9 ps at
+       SS)
    * - R11
      - A 50 ps hold on 1,056 SRAM inputs a slice needs about 5,300 hold
        buffers, a fifth of the slice's cells.

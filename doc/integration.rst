@@ -12,7 +12,8 @@ expect there.
 The outline is frozen at 200.556 x 401.76 um for the engine and 85.266 x
 196.56 um for each slice. Every measured figure stands in the table of
 section `Measured figures`_ with its run, all of them from the layouts at
-the frozen outline (``slice-final-9`` and ``engine-final-11``).
+the frozen outline of release 1.1 (``slice-final-10`` and ``engine-eco-5``,
+release 1.0's engine with the scan port ECO).
 
 Hand-off views
 --------------
@@ -189,7 +190,7 @@ flops returns its input inverted.
 ============================= =========== ============ =============================
 
 Slice ``s`` is 0 for NW, 1 for NE, 2 for SW and 3 for SE. The lengths are
-those of ``slice-final-9`` and ``engine-final-11``, and the hand-off's
+those of ``slice-final-10`` and ``engine-eco-5``, and the hand-off's
 netlist is the reference. After the clock tree the chains are ordered again
 along its leaves, with a lockup latch (``DLLx1_ASAP7_75t_R``) where a chain
 passes to a leaf that its hold check cannot wait for: 89 in each slice and
@@ -285,53 +286,55 @@ Every figure below comes from the layouts at the frozen outline. Those marked
      - run
    * - ``core_clk`` insertion to every flop and SRAM of both levels, SS
      - 391.9 to 484.8 ps, mean 437.2 (limit 595)
-     - ``flat-routed-8``
+     - ``flat-routed-12``
    * - the same at FF
      - 248.8 to 311.3 ps, mean 276.5
-     - ``flat-routed-8``
+     - ``flat-routed-12``
    * - ``ring_clk`` insertion, SS and FF
      - 341.6 to 376.5 ps, mean 349.8; 209.7 to 245.5 ps, mean 221.5
-     - ``flat-routed-8``
+     - ``flat-routed-12``
    * - ``core_clk`` skew across both levels, SS and FF
      - 92.9 ps and 62.5 ps (limit 100)
-     - ``flat-routed-8``
+     - ``flat-routed-12``
    * - spine flops and latches, ``core_clk`` at SS
      - 400.8 to 454.9 ps, mean 419.1
-     - ``flat-routed-8``
+     - ``flat-routed-12``
    * - slice flops and SRAMs, ``core_clk`` at SS, mean of each placement
      - 439.2 (NE), 439.7 (NW), 447.9 (SE), 448.6 (SW) ps
-     - ``flat-routed-8``
+     - ``flat-routed-12``
    * - SRAM clock lead over the flops that drive its inputs, ``core_clk``
      - 25.8 to 54.8 ps at SS, 20.3 to 34.8 ps at FF
-     - ``flat-routed-8``
+     - ``flat-routed-12``
    * - slice's own tree, ``core_clk`` latency at its port registers, SS
      - 222.7 ps, with the port driven by ``BUFx4_ASAP7_75t_R``
-     - ``signoff-slice-14`` (layout ``slice-final-9``)
+     - ``signoff-slice-16`` (layout ``slice-final-10``)
    * - engine's tree up to the slices' clock pins, ``core_clk`` at SS
      - about 216 to 226 ps, the slices' means less the slice's own 222.7 ps
-     - ``flat-routed-8``, ``signoff-slice-14``
+     - ``flat-routed-12``, ``signoff-slice-16``
    * - engine's clock latency at its port registers, ``core_clk`` at SS
      - 419.1 ps; port skew 14.0 ps, and 18.9 ps at FF, the worst corner (limit 47.15)
-     - ``signoff-engine-12`` (layout ``engine-final-11``)
+     - ``signoff-engine-19`` (layout ``engine-eco-5``)
    * - static IR drop, slice
      - 0.32% (2.0 mV) of its 1.0%, *estimate*
-     - ``signoff-slice-14``
+     - ``signoff-slice-16``
    * - static IR drop, engine
      - 0.98% (6.2 mV) of its 2.0%, *estimate*
-     - ``signoff-engine-12``
+     - ``signoff-engine-19``
    * - feed points of the engine
      - 45 a net on M9, 43.2 um apart
-     - ``signoff-engine-12``
+     - ``signoff-engine-19``
    * - power at SS, ``workload`` bench run
      - 48.1 mW, of which the spine 5.11 mW (the engine's total less the 42.95 mW that it counts for its four slices) and each slice 10.74 mW and its four SRAMs 4.83 mW, *estimate*
-     - ``signoff-engine-12``, ``signoff-slice-14``
+     - ``signoff-engine-19``, ``signoff-slice-16``
    * - scan chain lengths
      - see section `Scan`_
-     - ``slice-final-9``, ``engine-final-11``
+     - ``slice-final-10``, ``engine-eco-5``
 
 Both levels give SIGNOFF PASS in both modes, in the release run
-``release-6`` (runs ``signoff-slice-14`` and ``signoff-engine-12``) and
-again with the release bars (``signoff-slice-15`` and
-``signoff-engine-13``). Flat timing across both levels passes in both modes
-at SS and FF, and so does the clock insertion check (run
-``flat-routed-8``).
+``release-7`` of release 1.1 (runs ``signoff-slice-16`` and
+``signoff-engine-19``, the engine under its ECO configuration) and again
+with the release bars on the same databases (``signoff-slice-15`` and
+``signoff-engine-18``).
+Flat timing across both levels passes in both modes at SS and FF, and so
+do the clock insertion check and the budget check of the slice's
+interfaces in all four placements (run ``flat-routed-12``).

@@ -99,6 +99,8 @@ In the release run ``release-6`` (commit ``5fc8b4d``, ``make signoff``,
 which calls both targets), all three runs pass on the final netlists of
 ``slice-final-9`` and ``engine-final-11`` as on the RTL (``XSIM PASS``
 three times at each level).
+In release 1.1's release run ``release-7`` (commit ``0c2d870``), the same
+on ``slice-final-10`` and the ECO's engine ``engine-eco-5``.
 
 The first netlist runs failed on ``scan_out`` alone, 493 unknown samples in
 every run. In a netlist, ``scan_out`` is the last flop of a stitched chain,

@@ -171,6 +171,18 @@ Release run
   oqe_engine: channel between north and south slices 4.320 um
   PASS oqe_engine: floorplan and scan
 
+Release 1.1's release run ``release-7`` (commit ``0c2d870``), on
+``slice-final-10`` and the ECO's engine ``engine-eco-5``: all pass, the
+spine with 17 cells more (the ECO's delay cells) and 32 more SLVT::
+
+  oqe_slice                   11504     5897     5530    22931   24.1%
+  oqe_engine spine             6801     6180     1815    14796   12.3%
+  engine with 4 slices        52817    29768    23935   106520   22.5%
+  PASS SLVT: at most 28% at each level and over the engine
+  PASS feed points: the sources of oqe_slice are the engine's via stacks on all 4 copies
+  PASS oqe_slice: floorplan and scan
+  PASS oqe_engine: floorplan and scan
+
 Not checked
 -----------
 

@@ -26,7 +26,8 @@ run             commit        how it ended
                               round (RSZ-0074); see below
 ``release-6``   ``5fc8b4d``   completed in 5 h 2 min, status 0; both levels
                               SIGNOFF PASS, and again with the release bars;
-                              see below
+                              see below (release 1.0)
+``release-7``   ``0c2d870``   completed in 5 h 38 min, status 0; slice and ECO engine SIGNOFF PASS; see below (release 1.1)
 =============== ============= ====================================================
 
 ``release-4``
@@ -348,4 +349,65 @@ slew at TT nearly doubled, on the first stage of the depth router's port
 reset synchronizer (``u_spine/u_depth_router/u_port_reset_sync``), and
 stays within its 60 ps; its cause was not looked into. The README now
 gives this run's figures.
+
+``release-7``: release 1.1
+--------------------------
+
+``make -k -j3 signoff`` in a fresh clone of commit ``0c2d870`` (the scan
+port ECO), ``build`` a link to an empty folder, started at 11:19:57 UTC,
+``SIGNOFF_FLAGS`` at its default, ``--record``. The machine also ran a CI
+trial and the ECO engine's development sign-offs in its first hours.
+
+The slice (run ``slice-final-10``): synthesis to GDS with its three ECO
+rounds and its views in 3 h 14 min (11:20 to 14:34 UTC; detailed routing
+done at 12:40, the three ECO rounds 12:41 to 14:28). Its databases are bit
+for bit those of ``slice-final-9`` (the same checksums of
+``3_place.odb``, ``4_cts.odb``, ``5_6_eco.odb``, ``6_final.odb``, the final
+netlist, the LEF and the three Liberty views). Sign-off in the run (``signoff-slice-16``,
+``--record``, 14:34 to 14:55 UTC): **SIGNOFF PASS**, 28 checks, setup
++15.2 ps at SS, hold +4.8 ps at FF, 10.74 mW, with ``runs/signoff.csv``
+left unchanged. The release bars of release 1.0's ``signoff-slice-15``
+stand for this database, which is the same bit for bit; no new release
+run of the slice was made.
+
+The engine (run ``engine-final-12``), from synthesis against those views
+to GDS in 1 h 22 min (14:34 to 15:56 UTC). As in ``release-6``, its first
+ECO round stopped on DRT-1231 and routed every signal net again (13,233
+nets), and its third stopped once on RSZ-0074 on
+``u_spine/u_window/net4169`` and went on by the fallback. Its databases
+are bit for bit those of ``engine-final-11`` (``3_place.odb``,
+``4_cts.odb``, ``5_6_eco.odb``, ``6_final.odb`` and the final netlist).
+
+The scan port ECO on it (run ``engine-eco-5``, ``make engine-scan-eco``,
+15:56 to 16:09 UTC, 12 min): 53 cells new or resized, the same five moved
+(``place5412``, ``place5415``, ``place5416``, ``place5417``,
+``place5480``), 77 nets routed again. Its database, netlist and SPEF (but
+for the date line) are bit for bit those of ``engine-eco-4`` and
+``engine-eco-2``; its GDS was merged again, with a new date inside.
+
+Sign-off of the ECO's engine in the run (``signoff-engine-19``,
+``--record``, after the slice's, under ``signoff/oqe_engine_eco.toml``):
+**SIGNOFF PASS**, 30 checks, ``frozen`` and ``levels`` among them; setup
++49.8 ps at SS, hold +10.3 ps at FF, 48.08 mW with four slices, IR
+drop 0.98%, clock-pin slew 55.7 ps at TT, port skew 18.9 ps,
+``cells_added`` 17, ``cells_resized`` 36, ``cells_moved`` 5, ``nets_rerouted``
+61. The make ended at 16:58:06 UTC with status 0 after **5 h 38 min**.
+
+Flat timing of both levels in the run (``flat-routed-12``, ``make
+flat-checks`` on the ECO's engine): every boundary table and the budget
+table equal those of ``flat-routed-10`` line for line. All four sessions
+pass (``func`` setup +16.5 ps at SS, hold +7.2 ps at FF; ``shift`` +757.3
+ps at SS), the clock insertion check passes at SS and FF (core clock 391.9
+to 484.8 ps at SS, skew 92.9 ps, and 62.5 ps at FF), and the budget check
+passes::
+
+  flat budgets: PASS, 0 placements over budget, 64 interface checks (func and shift at SS and FF, four slices each)
+
+The rest of the run passed on the ECO's engine: the four-state simulation
+of the RTL and of both final netlists (``XSIM PASS``, three runs each), the
+slice port checker (``SLICE PORTS PASS``), the scan flush at both levels
+(``SCAN PASS``, 4 and 20 chains), the own checks (SLVT 24.1% in the slice,
+12.3% in the spine, 22.5% over the engine; feed points; floorplan and scan
+at both levels) and the hand-off views of both levels (10 files and a
+manifest each, copied to ``runs/handoff/``).
 

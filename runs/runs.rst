@@ -38,6 +38,13 @@ run                          level  stage        WNS (ps)  TNS (ps) hold    over
 ``engine-final-10`` (g)      engine routed, ECO3 +49.2     0        +10.3   none       0       200.556 x 401.76       14,779
 ``slice-final-9``            slice  routed, ECO3 +15.2     0        +4.8    none       0       85.266 x 196.56        22,931
 ``engine-final-11``          engine routed, ECO3 +49.2     0        +10.3   none       0       200.556 x 401.76       14,779
+``engine-eco-1`` (h)         engine scan ECO     +23.6     0        +10.3   none       0       200.556 x 401.76       see (h)
+``engine-eco-2`` (h)         engine scan ECO     not run   not run  not run none       not run 200.556 x 401.76       14,796
+``engine-eco-3`` (h)         engine scan ECO     not run   not run  not run none       not run 200.556 x 401.76       14,796
+``engine-eco-4`` (h)         engine scan ECO     +49.8     0        +10.3   none       0       200.556 x 401.76       14,796
+``slice-final-10``           slice  routed, ECO3 +15.2     0        +4.8    none       0       85.266 x 196.56        22,931
+``engine-final-12``          engine routed, ECO3 +49.2     0        +10.3   none       0       200.556 x 401.76       14,779
+``engine-eco-5``             engine scan ECO     +49.8     0        +10.3   none       0       200.556 x 401.76       14,796
 ============================ ====== ============ ========= ======== ======= ========== ======= ====================== ======
 
 Inputs of each run:
@@ -107,6 +114,34 @@ Inputs of each run:
   from ``signoff-slice-14`` and ``signoff-engine-12``, and with the release
   bars ``signoff-slice-15`` and ``signoff-engine-13``. Flat timing
   ``flat-routed-8``.
+- ``engine-eco-1`` to ``engine-eco-4`` (h): release 1.1's scan port ECO
+  (``scripts/scan_eco.tcl``) on a copy of ``engine-final-11``'s final
+  database, 8 threads, each with its rule (scan port ECO record):
+  repeaters and LVT buffers, SLVT buffers everywhere, SLVT buffers where
+  they were not yet, and the committed script of commit ``0c2d870``, whose
+  database and netlist are bit for bit ``engine-eco-2``'s. Flat timing
+  ``flat-routed-9`` to ``flat-routed-11`` on the first three. Figures from
+  ``signoff-engine-14`` (``engine-eco-1``; every check passed but
+  ``frozen``, whose ``except`` then named cells that had not moved, and
+  ``record``), ``signoff-engine-15`` (``engine-eco-4``, ``--record``),
+  ``signoff-engine-16`` and ``-17`` (``engine-eco-4``, ``--release``;
+  both failed ``levels`` and ``record``: the check ``levels`` and the slice
+  power read the slice's sign-off in the folder beside the run's output,
+  and there stood none, then release 1.0's release run of the slice, which
+  had read the slice from a build outside its checkout and so names no GDS
+  that ``levels`` can match; the power then left out the slices' 42.95 mW)
+  and ``signoff-engine-18`` (``engine-eco-4``, ``--release``, beside the
+  slice's sign-off ``signoff-slice-14`` of the same database).
+  ``engine-eco-1`` placed 31 cells more than ``engine-final-11``, and the
+  other three 17.
+- ``slice-final-10``, ``engine-final-12`` and ``engine-eco-5``: the release
+  run ``release-7`` (commit ``0c2d870``, clean checkout, 8 threads); the
+  first two bit for bit ``slice-final-9`` and ``engine-final-11``, the ECO's
+  engine bit for bit ``engine-eco-4``. Figures from ``signoff-slice-16``
+  and ``signoff-engine-19``, and with the release bars
+  ``signoff-slice-15`` and ``signoff-engine-18`` on the same databases
+  (``slice-final-9`` and ``engine-eco-4``). Flat timing
+  ``flat-routed-12``.
 - ``slice-input-transition-1``: ``make input-transition-probe`` on
   ``slice-final-6`` (constraints document, section "Input transition").
 

@@ -13,8 +13,9 @@ and the south slices' pins 3 to 25 um.
 Release 1.0 met every check, but the budget check (``make flat-budgets``,
 which now fails on any placement over budget) finds 8 placements over
 budget in release 1.0's flat timing (``flat-routed-8``), in four interfaces.
-Two are those of the constraints document's list, and two are the shift
-mode's minimum at the south scan inputs, which the old table did not show::
+Two are the ones that the constraints document named, and two are the
+shift mode's minimum at the south scan inputs, which the old report, in
+``func`` only, did not show::
 
   over budget: func SS scan inp ring_clk: u_slice_nw asks 602.2 ps against -max 595.0 ps (-7.2)
   over budget: func SS scan out ring_clk: u_slice_nw asks 603.6 ps against -max 600.0 ps (-3.6)

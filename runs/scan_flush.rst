@@ -37,6 +37,11 @@ In the release run ``release-6`` (commit ``5fc8b4d``), on
 chain lengths: ``SCAN PASS`` on the slice's 4 chains and on all 20 of the
 engine (every chain 0 wrong and 0 unknown bits, its delay equal to its
 traced length).
+In release 1.1's release run ``release-7`` (commit ``0c2d870``), on
+``slice-final-10`` and the ECO's engine ``engine-eco-5``, whose scan runs
+now pass through SLVT BUFx12f buffers and, at the south slices, one to
+three delay cells: ``SCAN PASS`` again on all 4 and all 20 chains, with the
+same lengths and delays.
 
 Every traced chain matched its report flop for flop, every scan flop was on a
 chain (2,871 in the slice, 3,408 in the spine), and the ten flops without scan

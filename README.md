@@ -14,23 +14,36 @@ slice `oqe_slice`, placed four times as mirrored pairs, with 16
 The picture is the routed slice of run `slice-final-9`, drawn by the flow's
 final report. The routed engine of run `engine-final-11` is in
 `doc/images/oqe_engine_routed.png`: the four slices as blocks, the spine's
-strip and its routing down the middle, the M7 to M9 supply mesh across.
+strip and its routing down the middle, the M7 to M9 supply mesh across;
+release 1.1's scan port ECO changes 53 of its cells and 77 of its nets.
 
-**Release 1.0 is commit `5fc8b4d`.** `make signoff` from a clean checkout
-of it, with `build` a link to an empty folder (run `release-6`,
-`runs/release.rst`, 5 h 2 min), built both levels from synthesis to GDS with
-their routed ECO rounds. Both give **SIGNOFF PASS** in both modes: the slice
-of run `slice-final-9` (`signoff-slice-14`) and the engine of run
-`engine-final-11`, built against that slice's views (`signoff-engine-12`);
-their figures are the record in `runs/signoff.csv`, committed with this
-README. With the release bars (`signoff run --release` on the same
-databases, run beside the make from a checkout of commit `4cb46fe`, whose
-record already held these figures within its 2%) both give **SIGNOFF
-PASS** again (`signoff-slice-15`, `signoff-engine-13`). Flat timing across
-both levels passes in both modes at SS and FF (`flat-routed-8`: `func` setup +17.9 ps at SS, hold +7.2 ps at
-FF), and so does the clock insertion check (latest sink 484.8 ps, core-clock
-skew 92.9 ps at SS and 62.5 ps at FF). Nothing is pending: `signoff/pending`
-is empty.
+**Release 1.1 is commit `0c2d870`.** It is release 1.0 with one change, a
+scripted ECO on the engine's routed database that brings the scan runs
+between the engine's ports and the slices' scan pins within the slice's
+budgets in all four placed contexts (`runs/scan_eco.rst`). `make signoff`
+from a clean checkout of it, with `build` a link to an empty folder (run
+`release-7`, `runs/release.rst`, 5 h 38 min), rebuilt both levels of
+release 1.0 bit for bit, applied the ECO (`engine-eco-5`) and gives
+**SIGNOFF PASS** in both modes for the slice (`signoff-slice-16`) and for
+the ECO's engine under its own configuration with a `[frozen]` table
+(`signoff-engine-19`), and again with the release bars on the same
+databases (`signoff-slice-15`, release 1.0's run on this slice, and
+`signoff-engine-18` on `engine-eco-4`, which the run's ECO gave again bit
+for bit). Flat timing across both levels, the clock insertion
+check and the budget check pass at SS and FF (`flat-routed-12`: `func`
+setup +16.5 ps at SS, hold +7.2 ps at FF; all 64 interface checks of the
+budget check). Nothing is pending: `signoff/pending` is empty.
+
+**Release 1.0 is commit `5fc8b4d`** (run `release-6`, 5 h 2 min): the slice
+`slice-final-9` (`signoff-slice-14`, `signoff-slice-15`) and the engine
+`engine-final-11` (`signoff-engine-12`, `signoff-engine-13`), both SIGNOFF
+PASS, with flat timing passing (`flat-routed-8`: `func` setup +17.9 ps at
+SS, hold +7.2 ps at FF; latest sink 484.8 ps, core-clock skew 92.9 ps at
+SS and 62.5 ps at FF). Its budget check, as `make flat-budgets` now makes
+it, fails: 8 placements of the scan interfaces are over the slice's
+budgets. Release 1.1's make rebuilds its databases on the way, and
+`make signoff-engine-1.0` signs its engine off again (section "Using the
+repository").
 
 ## Status
 
@@ -41,80 +54,93 @@ spine strip and a 4.32 um channel between the slice pairs. Each figure below
 names its run; `runs/runs.rst` gives each run's commit and inputs,
 `runs/layout.rst` its layout record and `runs/release.rst` the release runs.
 
-- **Slice** (run `slice-final-9`, sign-off `signoff-slice-14`):
-  **SIGNOFF PASS** in both modes, against the revised constraint set, 28
-  checks with `record` not applicable in the run that writes it, and 29
-  with the release bars (`signoff-slice-15`); setup +15.2 ps at SS, hold
-  +4.8 ps at FF, 10.74 mW. Its databases are bit for bit those of `slice-final-7` and `slice-final-8`,
-  the slices of the release runs before (`release-4`, `release-5`).
-- **Engine** (run `engine-final-11`, with the views of `slice-final-9`):
-  **SIGNOFF PASS** in both modes, 29 checks in the recording run
-  (`signoff-engine-12`) and 30 with the release bars (`signoff-engine-13`),
-  each run after the slice's, so that `levels` finds the slice's sign-off
-  of the GDS that the engine holds; setup +49.2 ps at SS, hold +10.3 ps at
-  FF, 48.06 mW with four slices. The third ECO round stopped once on RSZ-0074 and went
-  on by the fallback of commit `5fc8b4d`.
-- **Flat timing across both levels** (`flat-routed-8`, routed and
-  extracted, `make flat-checks` inside the release run): all four sessions
-  pass, `func` at SS +17.9 ps (worst path inside a slice's reprojection
-  multiplier; +30.2 ps through the worst scan input), hold +7.2 ps at FF;
-  the clock insertion check passes at SS and FF.
+- **Release 1.1, slice** (run `slice-final-10` of `release-7`, bit for bit
+  `slice-final-9`): **SIGNOFF PASS** in both modes against the revised
+  constraint set (`signoff-slice-16`, 28 checks with `record` written, and
+  `signoff-slice-15` with the release bars on the same database); setup
+  +15.2 ps at SS, hold
+  +4.8 ps at FF, 10.74 mW.
+- **Release 1.1, engine** (run `engine-eco-5`: release 1.0's engine
+  `engine-final-12`, bit for bit `engine-final-11`, through the scan port
+  ECO): **SIGNOFF PASS** in both modes under `signoff/oqe_engine_eco.toml`
+  (30 checks in `signoff-engine-19`, `frozen` and `levels` among
+  them, and `signoff-engine-18` with the release bars on `engine-eco-4`,
+  the same database); setup +49.8 ps at
+  SS, hold +10.3 ps at FF, 48.08 mW with four slices. The ECO added 17
+  delay cells, resized 36 buffers, moved 5 of them and routed 77 nets again;
+  ports, pins, outline, clock tree, logic and every other cell's place are
+  those of release 1.0 (`frozen`).
+- **Flat timing across both levels** (`flat-routed-12`, `make flat-checks`
+  inside the release run): all four sessions pass, `func` at SS +16.5 ps
+  (now the scan input path of `u_slice_nw`'s chain 2, 1.4 ps below release
+  1.0's +17.9), hold +7.2 ps at FF; the clock insertion check passes at SS
+  and FF with release 1.0's figures, since the ECO touches no clock net;
+  the budget check passes all 64 interface checks, the closest the ring
+  outputs' -45.4 ps against -50 at SS and the scan inputs' +10.5 ps against
+  0 in `shift` at FF.
 - **The rest of the release run**: the scan flush through all 4 slice
   chains and all 20 engine chains, the four-state simulation of the RTL and
-  of both final netlists, the slice port checker, the own layout checks and
-  the hand-off views of both levels (`runs/handoff/`) all pass.
-- **Before it**: `release-4` (commit `fc2f265`) signed off both levels but
-  missed flat timing by 12.2 ps; the 40 ps setup margin of the engine's ECO
-  (commit `26ccf97`) closed that on a development engine (`flat-routed-6`);
-  `release-5` at that commit stopped in the engine's third ECO round on
-  RSZ-0074, which commit `5fc8b4d` handles (`engine-final-10`: every check
-  of its sign-off `signoff-engine-11` but the record of the older figures,
-  flat `flat-routed-7` passing). Each attempt at the flat miss has its record
-  in `runs/flat_timing.rst`.
+  of both final netlists, the slice port checker, the own checks and the
+  hand-off views of both levels (`runs/handoff/`) all pass on the ECO's
+  engine.
+- **Release 1.0** (run `release-6`, commit `5fc8b4d`): the slice as above;
+  the engine `engine-final-11`, SIGNOFF PASS in both modes (29 checks in
+  `signoff-engine-12`, 30 with the release bars in `signoff-engine-13`),
+  setup +49.2 ps at SS, hold +10.3 ps at FF, 48.06 mW; flat timing
+  `flat-routed-8` passing (`func` +17.9 ps at SS, hold +7.2 ps at FF). Before
+  it, `release-4` (commit `fc2f265`) missed flat timing by 12.2 ps and
+  `release-5` (commit `26ccf97`) stopped on RSZ-0074 in the engine's third
+  ECO round; each attempt has its record in `runs/flat_timing.rst` and
+  `runs/release.rst`.
 
 Closure work, each class with its run record:
 
 | class | cause | fix | before | after |
 |---|---|---|---|---|
 | core-clock skew across both levels (`runs/clock_tree.rst`) | the builder spread the spine's window and router flops from 443 to 550 ps, and the south slices arrived 25 ps before the north ones | `scripts/engine_clock_tree.tcl`: trunk up the spine, equal branches to the slice pin rows, spine taps centred in the slices' window read from their views | 143.9 / 102.0 ps at SS / FF, latest sink 549.8 ps (`flat-routed-1`) | 92.9 / 62.5 ps, latest sink 484.8 ps (`flat-routed-8`) |
-| clock-pin slew at TT, port skew | crossbar skid flops on long stock-tree leaves; the spine's flops spread over 107 ps | the same tree | 78.3 ps on 6 pins; port skew 50.8 ps (`signoff-engine-1`) | 55.7 ps and 18.9 ps, within 60 and 47.15 (`signoff-engine-12`) |
+| clock-pin slew at TT, port skew | crossbar skid flops on long stock-tree leaves; the spine's flops spread over 107 ps | the same tree | 78.3 ps on 6 pins; port skew 50.8 ps (`signoff-engine-1`) | 55.7 ps and 18.9 ps, within 60 and 47.15 (`signoff-engine-12`); the 55.7 ps is a 62 um stub of one leaf to two synchronizer flops that placement put in a gap since `engine-final-7` (`runs/scan_eco.rst`, section "Clock-pin slew at TT") |
 | hold buffers from scan order (`runs/scan_order.rst`) | chains in location order join neighbours on different clock leaves | `scripts/scan_reorder.tcl` orders the chains along the leaves after the tree, with DLLx1 lockup latches clocked by the launching leaf | slice 2,373, spine 5,182 after the tree | slice 1,409, spine 726 (`slice-final-9`, `engine-final-11`) |
-| functional setup on scan inputs | the hold buffers on the chains' first flops sat in the 620 ps budget | the chain order above; the shift inputs take the arrival that the engine delivers (`-min 0`, derived in `doc/constraints.rst`) | -91.6 ps at the engine (`signoff-engine-1`), -174.2 ps flat (`flat-routed-1`) | met at both levels' sign-off; +30.2 ps flat through the worst scan input (`flat-routed-8`) |
+| functional setup on scan inputs | the hold buffers on the chains' first flops sat in the 620 ps budget | the chain order above; the shift inputs take the arrival that the engine delivers (`-min 0`, derived in `doc/constraints.rst`) | -91.6 ps at the engine (`signoff-engine-1`), -174.2 ps flat (`flat-routed-1`) | met at both levels' sign-off; +30.2 ps flat through the worst scan input (`flat-routed-8`), +16.5 ps in release 1.1 (`flat-routed-12`) |
 | crossbar slew (`runs/crossbar_slew.rst`) | the bus nets carry 30% more coupling than the platform's wire values give | slew repaired once more on bus-wire values after the engine's global route (`scripts/bus_slew_repair.tcl`) | 37 pins over 0.32 ns, worst 0.410 ns (`signoff-engine-1`) | none over (`signoff-engine-4` onward) |
 | hold in the window and into the skid | no routed ECO on the engine | three routed ECO rounds on the engine | -3.7 ps at FF (`signoff-engine-1`), -7.9 ps flat (`flat-routed-1`) | +10.3 ps at FF at sign-off (`signoff-engine-12`); flat hold +7.2 ps at FF (`flat-routed-8`) |
 | engine routing time (`runs/engine_routing.rst`) | the dense south end of the strip, 29% of its cells hold buffers | the chain order; M2 kept freer at global route; the tree without the builder's root-net spacing rule, which had stopped global routing from converging | 3 h 32 min, 7,892 violations after the first pass (`engine-final-2`) | 16 min, and the engine from synthesis to GDS in 1 h 26 min (`release-6`) |
 | slice hold at the scan inputs (`runs/layout.rst`) | the hold repair stops at three scan inputs (RSZ-0064) | `scripts/eco_delay_cells.tcl` in a third ECO round; the final SPEF with the cuts' resistance | -14.9 ps at FF (`signoff-slice-7`) | +4.8 ps (`signoff-slice-14`) |
-| transitions at slice inputs (`runs/flat_timing.rst`) | the slice's views had no limit on their input pins and scalar arcs written with a sharp edge | 150 ps `max_transition` on every data input, setup arcs written at 150 ps (`scripts/write_abstract.tcl`) | up to 0.73 ns at the pins, 0.76 ns at the first loads, unchecked (`flat-routed-2`) | worst 0.130 ns at a slice pin, checked by the engine's sign-off (`signoff-engine-12`) |
+| transitions at slice inputs (`runs/flat_timing.rst`) | the slice's views had no limit on their input pins and scalar arcs written with a sharp edge | 150 ps `max_transition` on every data input, setup arcs written at 150 ps (`scripts/write_abstract.tcl`) | up to 0.73 ns at the pins, 0.76 ns at the first loads, unchecked (`flat-routed-2`) | worst 0.130 ns at a slice pin, checked by the engine's sign-off (`signoff-engine-12`); 0.132 ns in release 1.1 (`signoff-engine-19`) |
 | the engine's ECO blind to the slices (`runs/layout.rst`) | an empty `SLICE_VIEWS` in the ECO's make rules; the SPEF read into no scene | `SLICE_VIEWS` set first; `scripts/read_extracted.tcl` with guards on both | setup -1.2 ps at the engine's sign-off, -25.2 ps flat (`engine-final-5`) | +17.2 ps, -8.7 ps flat (`engine-final-6`) |
-| flat timing of the engine's input paths (`runs/flat_timing.rst`) | flat timing reads them 24 to 31 ps worse than the engine's ECO does, 17 ps of it the budgets' register | ECO setup margin 40 ps on the engine (`ECO_SETUP_MARGIN`, commit `26ccf97`) | -8.7 ps flat (`engine-final-6`, `flat-routed-4`) | all four sessions pass, `func` at SS +17.9 ps (`flat-routed-8`) |
+| flat timing of the engine's input paths (`runs/flat_timing.rst`) | flat timing reads them 24 to 31 ps worse than the engine's ECO does, 17 ps of it the budgets' register | ECO setup margin 40 ps on the engine (`ECO_SETUP_MARGIN`, commit `26ccf97`) | -8.7 ps flat (`engine-final-6`, `flat-routed-4`) | all four sessions pass, `func` at SS +17.9 ps (`flat-routed-8`), +16.5 ps in release 1.1 (`flat-routed-12`) |
 | the engine's third ECO round stopped on RSZ-0074 (`runs/release.rst`) | on a routed database the repair builds each net's tree from the global routes, and for one net of the spine's window that tree missed 10 of its 11 loads though its guides covered them | `oqe_repair` in `scripts/eco.tcl`: the named net's wire is taken out, the repair runs again on trees from placement, the net is routed again (commit `5fc8b4d`) | `release-5` stopped after 4 h 36 min | `engine-final-10`, `release-6` through all three rounds |
-| consistency of the levels | the engine had been routed and signed off with other slice views | the engine keeps checksums of the slice's views and netlist and starts again from synthesis when their content changes | | `engine-final-11` built, signed off and timed flat with `slice-final-9`'s views in one `make signoff` |
+| slice budgets of the scan interfaces in all four placed contexts (`runs/scan_eco.rst`) | the north runs cross the spine through slow buffers (BUFx24 and BUFx16f at light loads, RVT port drivers, BUFx3); the south slices' scan pins sit 3 to 6 um from the ports, so in `shift` the data arrives before their registers' clock | scan port ECO on release 1.0's routed engine (`scripts/scan_eco.tcl`): every buffer of the north runs an SLVT BUFx12f, delay cells in front of the south pins | 8 placements over budget: ring chain 602.2 ps in against 595, 603.6 ps out against 600; south scan inputs down to -24.0 ps against a `shift` `-min` of 0 (`flat-routed-8`) | all 64 interface checks pass: 566.2 and 535.1 ps, worst `shift` minimum +10.5 ps (`flat-routed-12`) |
+| consistency of the levels | the engine had been routed and signed off with other slice views | the engine keeps checksums of the slice's views and netlist and starts again from synthesis when their content changes | | `engine-final-11` built, signed off and timed flat with `slice-final-9`'s views in one `make signoff`; in release 1.1 `engine-final-12` and its ECO `engine-eco-5` with `slice-final-10`'s |
 
 ## Targets and results
 
-All from run `release-6` (commit `5fc8b4d`): slice `slice-final-9` with
-its sign-off `signoff-slice-14`, engine `engine-final-11` with
-`signoff-engine-12`, flat timing of both levels `flat-routed-8`, the own
-checks of the same run.
+Release 1.1, all from run `release-7` (commit `0c2d870`): slice
+`slice-final-10` with its sign-off `signoff-slice-16`, the ECO's engine
+`engine-eco-5` with `signoff-engine-19`, flat timing of both levels
+`flat-routed-12`, the own checks of the same run. Where release 1.0
+differs (`release-6`: `engine-final-11`, `signoff-engine-12`,
+`flat-routed-8`), its figure follows in brackets; the slice is the same
+database in both.
 
 | target | limit | slice | engine | both levels flat |
 |---|---|---|---|---|
-| setup slack, 943 ps at SS, 5% OCV, 30 ps uncertainty | at least 0 | +15.2 ps | +49.2 ps | +17.9 ps in `func`; `shift` +757.3 ps |
+| setup slack, 943 ps at SS, 5% OCV, 30 ps uncertainty | at least 0 | +15.2 ps | +49.8 ps [+49.2] | +16.5 ps [+17.9] in `func`; `shift` +757.3 ps |
 | hold slack | at least 0 | +4.8 ps at FF | +10.3 ps at FF | +7.2 ps at FF, +23.5 ps at SS |
-| slew | 0.32 ns; 0.15 ns at slice inputs (their views) | worst 0.280 ns | no pin over its limit; the closest a slice input pin, 0.130 ns against 0.15 | |
+| slew | 0.32 ns; 0.15 ns at slice inputs (their views) | worst 0.280 ns | no pin over its limit; the closest a slice input pin, `u_slice_nw/scan_in[2]` at 0.132 ns against 0.15 [`xbar_in_data[22]` at 0.130 ns] | |
 | clock-pin slew at TT | 60 ps | 34.7 ps | 55.7 ps | |
 | port-register skew | 47.15 ps | 19.2 ps | 18.9 ps | |
 | clock insertion, flops and SRAM clock pins, both levels | at most 595 ps | 222.7 ps latency in the slice | 419.1 ps latency at the spine's port registers | 484.8 ps at SS, 311.3 ps at FF |
 | core-clock skew across both levels | at most 100 ps | 42.5 ps inside the slice | | 92.9 ps at SS, 62.5 ps at FF |
+| slice budgets in all four placements (`make flat-budgets`) | the slice's constraint set, both modes, SS and FF | | | all 64 interface checks pass [8 placements over budget] |
 | DRC, LVS, routing | clean | clean; LVS by pin tracing (ASAP7 has no deck) | clean; LVS by pin tracing | |
 | static IR drop | 1.0% slice, 2.0% engine | 0.32% at the engine's via-stack points | 0.98% at the 45 M9 points a net | |
 | die area (goal) | slice 16,760 um2, engine 80,576 um2 | 16,760 um2 (85.266 x 196.56 um) | 80,576 um2 (200.556 x 401.76 um) | |
 | utilization, slice | starting 54% | 58.0% after repair | | |
-| SLVT share | at most 28% of cells | 24.1% | spine 12.1%, 22.4% over both levels (`make slvt-share`) | |
+| SLVT share | at most 28% of cells | 24.1% | spine 12.3% [12.1%], 22.5% [22.4%] over both levels (`make slvt-share`) | |
 | north-south channel | at most 10 um | | 4.32 um | |
-| cells | planned 24,000 slice, 15,000 spine | 22,931 placed, 18,050 logic cells | spine 14,779 placed, 10,409 logic cells | |
+| cells | planned 24,000 slice, 15,000 spine | 22,931 placed, 18,050 logic cells | spine 14,796 [14,779] placed, 10,409 logic cells | |
 | hold buffers after the tree | | 1,409 | 726 | |
-| power at SS, `workload` run | | 10.74 mW | 5.11 mW in the spine, 48.06 mW with four slices | |
+| power at SS, `workload` run | | 10.74 mW | 5.13 mW [5.11] in the spine, 48.08 mW [48.06] with four slices | |
 | throughput, objects within 128x64 pixels | 1000 queries per kilocycle | 1000 (bench `+test=workload`) | 1000 | |
 | query latency, oldest query | at most 14 cycles | 10 (bench `+test=latency`) | 10 | |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | |
@@ -130,7 +156,13 @@ Closed:
   both modes at both levels on those databases, with the release bars too;
 - flat timing across both levels in both modes at SS and FF, and clock
   insertion and skew across both levels within 595 ps and 100 ps
-  (`flat-routed-8`);
+  (`flat-routed-12`, and `flat-routed-8` for release 1.0);
+- release 1.1: the budget check, which now fails on any placement over a
+  slice budget, in `make signoff`; the scan port ECO on release 1.0's
+  routed engine with its own sign-off configuration and `[frozen]` table,
+  and every slice interface within its budget in all four placements, in
+  both modes at SS and FF (`flat-routed-12`); the cause of the engine's
+  clock-pin slew at TT recorded (`runs/scan_eco.rst`);
 - the engine's top clock tree by script, chain order after the tree with
   lockup latches, the crossbar slew repair on bus-wire values, the routed
   ECOs with their fallbacks (DRT-1231, RSZ-0074), and the engine's routing
@@ -141,8 +173,9 @@ Closed:
   `runs/handoff/`);
 - reset rules tested as the specification states them and a checker on each
   slice's own ports (`make slice-ports`);
-- the budget table of the slice's interfaces with the final flat slack
-  (constraints document, section "Revision from flat timing").
+- the budget table of the slice's interfaces with the worst placement and
+  the flat slack of release 1.1 (constraints document, section "Revision
+  from flat timing").
 
 Open: nothing that a target or sign-off check asks. Known weaknesses:
 - three mutants survive signoff's mutant check; the slice port checker,
@@ -152,12 +185,21 @@ Open: nothing that a target or sign-off check asks. Known weaknesses:
 - one SRAM's clock lead is 28.4 ps, under the tap report's 40 ps;
 - the margins are small in places: core-clock skew across both levels
   92.9 ps at SS against 100, the engine's clock-pin slew 55.7 ps at TT
-  against 60, slice hold +4.8 ps at FF;
-- the ring chain's scan input arrives at the slice 7.2 ps after its 595 ps
-  budget and its scan output asks 3.6 ps beyond its 600 ps; the flat slack
-  through both stays positive (+30.2 and +115.6 ps), but the budgets of
-  those two interfaces do not hold as written (`flat-routed-8`, `make
-  flat-budgets`);
+  against 60 (a 62 um leaf stub to two synchronizer flops, which only a
+  new tree can shorten; the tree stays frozen in release 1.1), slice hold
+  +4.8 ps at FF, and among the slice budgets the ring outputs' -45.4 ps
+  against -50 at SS and the south scan inputs' +10.5 ps against 0 in
+  `shift` at FF;
+- the scan port ECO costs 1.4 ps of flat setup: NW chain 2 (`scan_in[2]`)
+  keeps the route of its last 100 um of M3, but the rerouted run of chain 1
+  now couples onto it (18.5 fF against 14.1), so its path is the worst flat
+  path at +16.5 ps and its slice pin the closest to the 0.15 ns slew
+  limit (0.132 ns); the ECO routes the changed nets as the router gives
+  them and does not choose their layers or spacing;
+- the ECO's delay cell counts are fixed in its script from release 1.0's
+  flat figures, its session times `func` only, and its `[frozen]` table
+  names the five cells that it moved in this database: a new engine from
+  synthesis needs the ECO derived again, or the budgets met in its flow;
 - the flow's macro check does not test the 48 nm pin grid
   (`runs/ci_checks.rst`);
 - the flow's ECO sessions have the slow and fast corners only, and the
@@ -183,15 +225,16 @@ Each check below is a script of the project, seen to fail once on a bad input
 
 | check | command | record | result |
 |---|---|---|---|
-| scan shift simulation through every chain | `make scan-flush-slice`, `make scan-flush-engine` | `runs/scan_flush.rst` | `slice-final-9`: 4 chains of 476, 798, 798, 799 flops with 89 lockup latches pass; `engine-final-11`: all 20 chains pass, 227 lockup latches in the spine (`release-6`) |
-| four-state reset simulation (Icarus) | `make xsim` (in CI), `make xsim-slice-final`, `make xsim-engine-final` | `runs/four_state.rst` | RTL and the final netlists of `slice-final-9` and `engine-final-11`: three runs pass at each (`release-6`) |
-| slice port rules on every bench run | `make slice-ports` (in CI) | `runs/bench_resets.rst`, `runs/mutants.rst` | 12 runs, 4 slices, no violation (`release-6`) |
-| flat timing, both levels, both modes, SS and FF | `make -j4 flat-timing`, `make flat-budgets` | `runs/flat_timing.rst` | PASS in all four sessions (`flat-routed-8`): `func` setup +17.9 ps at SS, hold +7.2 ps at FF |
-| clock insertion 595 ps and skew 100 ps, both levels | `make clock-insertion` | `runs/flat_timing.rst`, `runs/clock_tree.rst` | PASS (`flat-routed-8`): latest sink 484.8 ps, skew 92.9 ps at SS and 62.5 ps at FF |
-| SLVT share, each level and together | `make slvt-share` | `runs/own_checks.rst` | slice 24.1%, spine 12.1%, together 22.4% (`release-6`) |
-| slice feed points against the engine's via stacks | `make feed-points` | `runs/own_checks.rst` | 288 of 288 per net in all four slices (`release-6`) |
-| utilization, channel, floorplan and scan | `make final-floorplan`, `make slice-check` | `runs/own_checks.rst`, `runs/ci_checks.rst` | slice 58.0%, chains as above; engine channel 4.32 um, 20 chains (`release-6`) |
-| SRAM clock lead and hold buffers | `reports/.../sram_clock_taps.rpt`, `scripts/hold_buffers.py` | `runs/layout.rst` | `slice-final-9`: leads 28.4 (below 40), 53.1, 45.3, 52.0 ps; 1,409 hold buffers, none on an SRAM input |
+| scan shift simulation through every chain | `make scan-flush-slice`, `make scan-flush-engine` | `runs/scan_flush.rst` | `slice-final-10`: 4 chains of 476, 798, 798, 799 flops with 89 lockup latches pass; `engine-eco-5`: all 20 chains pass, 227 lockup latches in the spine (`release-7`) |
+| four-state reset simulation (Icarus) | `make xsim` (in CI), `make xsim-slice-final`, `make xsim-engine-final` | `runs/four_state.rst` | RTL and the final netlists of `slice-final-10` and `engine-eco-5`: three runs pass at each (`release-7`) |
+| slice port rules on every bench run | `make slice-ports` (in CI) | `runs/bench_resets.rst`, `runs/mutants.rst` | 12 runs, 4 slices, no violation (`release-7`) |
+| flat timing, both levels, both modes, SS and FF | `make -j4 flat-timing` | `runs/flat_timing.rst` | PASS in all four sessions (`flat-routed-12`): `func` setup +16.5 ps at SS, hold +7.2 ps at FF |
+| slice budgets in every placement, both modes, SS and FF | `make flat-budgets` | `runs/scan_eco.rst` (fails on `flat-routed-8`, 8 placements over budget) | PASS, 64 interface checks (`flat-routed-12`) |
+| clock insertion 595 ps and skew 100 ps, both levels | `make clock-insertion` | `runs/flat_timing.rst`, `runs/clock_tree.rst` | PASS (`flat-routed-12`): latest sink 484.8 ps, skew 92.9 ps at SS and 62.5 ps at FF |
+| SLVT share, each level and together | `make slvt-share` | `runs/own_checks.rst` | slice 24.1%, spine 12.3%, together 22.5% (`release-7`) |
+| slice feed points against the engine's via stacks | `make feed-points` | `runs/own_checks.rst` | 288 of 288 per net in all four slices (`release-7`) |
+| utilization, channel, floorplan and scan | `make final-floorplan`, `make slice-check` | `runs/own_checks.rst`, `runs/ci_checks.rst` | slice 58.0%, chains as above; engine channel 4.32 um, 20 chains (`release-7`) |
+| SRAM clock lead and hold buffers | `reports/.../sram_clock_taps.rpt`, `scripts/hold_buffers.py` | `runs/layout.rst` | `slice-final-10` (bit for bit `slice-final-9`): leads 28.4 (below 40), 53.1, 45.3, 52.0 ps; 1,409 hold buffers, none on an SRAM input |
 | query latency | bench `+test=latency` | `runs/bench_first.rst` | 10 cycles |
 
 ## Using the repository
@@ -204,13 +247,15 @@ and time, and Python 3 with pytest (`.ci/run` installs what is missing).
 | command | what it does |
 |---|---|
 | `make test` | the CI checks: lock, design, bench and coverage at both levels, mutants, the model's tests, the four-state simulation, the slice through global placement with the flow checks and the floorplan check, and `signoff run --early` at both levels |
-| `make -j3 signoff` | everything from committed files: both levels to GDS with their ECO rounds, `signoff run` at both levels (`signoff-slice`, `signoff-engine`), flat timing and the clock check, the scan flush, the four-state simulations, the slice port checker, the own checks and the hand-off views |
+| `make -j3 signoff` | release 1.1 from committed files: both levels to GDS with their ECO rounds (release 1.0's databases), the scan port ECO on the engine (`make engine-scan-eco`), `signoff run` of the slice and of the ECO's engine (`signoff-slice`, `signoff-engine`), flat timing with the clock and budget checks (`flat-checks`), the scan flush, the four-state simulations, the slice port checker, the own checks and the hand-off views, all on the ECO's engine |
+| release 1.0 | `make signoff-engine-1.0` signs off release 1.0's engine (`signoff/oqe_engine.toml`, `build/signoff/oqe_engine`); `make flat-checks own-checks scan-flush-engine xsim-engine-final handoff ENGINE_CHECKED=build/oqe_engine/final FINAL_AFTER="slice-abstract engine-final" HANDOFF_TOML_oqe_engine=signoff/oqe_engine.toml` runs the checks on it (add `FLAT_BUILD=build/flat_1.0 HANDOFF=build/handoff_1.0 SCAN_BUILD=build/dft_1.0` to keep release 1.1's results), or `make signoff` in a checkout of commit `5fc8b4d` |
 | `make slice-final`, `make engine-final` | each level to GDS: synthesis, floorplan, placement, clock tree, global and detailed routing, three routed ECO rounds (`scripts/eco.tcl`; the second and third on the parasitics that `scripts/eco_extract.tcl` extracts, with the port budgets measured again by `scripts/eco_budgets.tcl`, the third with delay cells by `scripts/eco_delay_cells.tcl`) and the final stage; the engine starts from the routed slice's views (`make slice-abstract`) and restarts from synthesis when their content changes |
+| `make engine-scan-eco` | release 1.1's scan port ECO (`scripts/scan_eco.tcl`) on a copy of the engine's final database, in the flow variant `scan_eco`, with the flow's final report and merge after it; results in `build/oqe_engine_eco/final/` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of both levels with manifests, in `build/handoff/` |
 | `make commit-dates` | gives a checkout laid anew over a kept build its commits' dates, so that only changed stages run again |
 | `make engine-power-sources` | the supply feed points of both levels, written into `signoff/*.power.toml` |
-| `signoff run signoff/oqe_slice.toml`, then `signoff/oqe_engine.toml` | sign-off of each level |
-| `make -j4 flat-timing`, `make clock-insertion`, `make flat-budgets` | flat timing of both levels, clock insertion and skew, and the slice's budgets against it; `make flat-export` writes the engine's netlist and estimated SPEF from its global route for a run before detailed routing |
+| `signoff run signoff/oqe_slice.toml`, then `signoff/oqe_engine_eco.toml` | sign-off of the slice and of release 1.1's engine (`signoff/oqe_engine.toml` for release 1.0's; both include `signoff/oqe_engine.common.toml`) |
+| `make -j4 flat-timing`, `make clock-insertion`, `make flat-budgets` | flat timing of both levels, clock insertion and skew, and the slice's budgets against it, which fails where any placement asks more than a budget in either mode at SS or FF; `make flat-export` writes the engine's netlist and estimated SPEF from its global route for a run before detailed routing |
 | `make own-checks`, `make scan-flush-slice`, `make scan-flush-engine`, `make xsim` | the layout checks, the scan shift simulations and the four-state simulation; the checks of the final databases first make both levels' final stages, and `FINAL_AFTER=` runs them on the databases in the build (`SIGNOFF_ENGINE_AFTER=`, `ENGINE_AFTER=` and `HANDOFF_AFTER=` do the same for the engine's sign-off, its flow and the hand-off views) |
 | `make input-transition-probe` | the slack that the slice's inputs lose by input transition, behind the 150 ps limit of its views |
 | `make pictures` | the placed layout pictures in `build/pictures/` |
