@@ -411,3 +411,24 @@ slice port checker (``SLICE PORTS PASS``), the scan flush at both levels
 at both levels) and the hand-off views of both levels (10 files and a
 manifest each, copied to ``runs/handoff/``).
 
+
+Against the README's figures of release 1.0 (``release-6``), the figures
+that this run gives, which the README now states for release 1.1:
+
+==================================== ================ ================
+figure                               ``release-6``    ``release-7``
+==================================== ================ ================
+slice setup at SS / hold at FF       +15.2 / +4.8 ps  +15.2 / +4.8 ps
+engine setup at SS / hold at FF      +49.2 / +10.3 ps +49.8 / +10.3 ps
+flat ``func`` setup at SS            +17.9 ps         +16.5 ps
+flat hold at FF                      +7.2 ps          +7.2 ps
+core-clock skew, SS / FF             92.9 / 62.5 ps   92.9 / 62.5 ps
+latest sink, SS                      484.8 ps         484.8 ps
+budget check                         8 over budget    64 of 64 pass
+engine clock-pin slew at TT          55.7 ps          55.7 ps
+engine IR drop                       0.98%            0.98%
+spine cells placed, SLVT share       14,779, 12.1%    14,796, 12.3%
+power with four slices               48.06 mW         48.08 mW
+==================================== ================ ================
+
+Every difference comes from the scan port ECO (scan port ECO record).
