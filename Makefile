@@ -234,6 +234,127 @@ $(ENGINE_ECO_RESULTS)/6_final.gds: $(addprefix $(ENGINE_RESULTS)/,$(ECO_START_FI
 	$(ENGINE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/scan_eco.tcl RUN_LOG_NAME_STEM=6_0_scan_eco
 	$(ENGINE_ECO_FLOW) do-6_report do-gds
 
+# LEAKAGE RECOVERY
+# Release 1.2 starts from release 1.1's final slice and the scan port ECO's
+# engine, and swaps data-path cells to a higher threshold voltage of the
+# same footprint where the timing does not need the fast cell
+# (scripts/vt_swap.tcl), each level in a flow variant of its own. No cell
+# moves and no wire changes; the flow's final report extracts the result
+# and the merge writes its GDS. The swapped slice's views go to a folder of
+# their own, so that release 1.1's engine keeps its slice views and is not
+# started again; the engine's ECO and everything after it read the new
+# ones.
+LKG_VARIANT := leakage
+LKG_START_FILES := 6_final.odb 6_final.sdc 6_final.spef
+SLICE_LKG_RESULTS := $(SLICE_WORK)/results/asap7/oqe_slice/$(LKG_VARIANT)
+ENGINE_LKG_RESULTS := $(ENGINE_WORK)/results/asap7/oqe_engine/$(LKG_VARIANT)
+SLICE_LKG_FINAL := $(OQE_BUILD)/oqe_slice_lkg/final
+SLICE_LKG_VIEWS := $(OQE_BUILD)/oqe_slice_lkg/views
+ENGINE_LKG_FINAL := $(OQE_BUILD)/oqe_engine_lkg/final
+SLICE_LKG_FLOW = $(SLICE_FLOW) FLOW_VARIANT=$(LKG_VARIANT)
+ENGINE_LKG_FLOW = $(call orfs,$(ENGINE_WORK),oqe_engine,$(ENGINE_SDC)) SLICE_VIEWS=$(SLICE_LKG_VIEWS) \
+  FLOW_VARIANT=$(LKG_VARIANT)
+VT_SWAP_SCRIPTS := scripts/vt_swap.tcl scripts/vt_footprint.tcl scripts/read_extracted.tcl \
+  constraints/oqe_common.sdc
+
+# One session for each step, mode and corner: setup is judged at SS (slow),
+# hold at FF (fast). $(1) flow, $(2) design, $(3) and $(4) the functional
+# and shift sessions' own variables at SS.
+vt_session = $(1) run RUN_SCRIPT=$(CURDIR)/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt_$(3)_$(4)_$(5) \
+  VT_SWAP_STEP=$(3) VT_SWAP_MODE=$(4) CORNERS=$(5) VT_SWAP_SDC=$(2).$(4).sdc
+# The first prune judges the swaps again in the mode that chose them, on a
+# timing graph built anew rather than updated after each swap.
+define VT_SWAP
+	$(call vt_session,$(1),$(2),swap,func,slow) VT_SWAP_OUT=vt_swaps_1.tsv $(3)
+	$(call vt_session,$(1),$(2),prune,func,slow) VT_SWAP_IN=vt_swaps_1.tsv VT_SWAP_OUT=vt_swaps_2.tsv $(3)
+	$(call vt_session,$(1),$(2),prune,shift,slow) VT_SWAP_IN=vt_swaps_2.tsv VT_SWAP_OUT=vt_swaps_3.tsv $(4)
+	$(call vt_session,$(1),$(2),prune,func,fast) VT_SWAP_IN=vt_swaps_3.tsv VT_SWAP_OUT=vt_swaps_4.tsv
+	$(call vt_session,$(1),$(2),prune,shift,fast) VT_SWAP_IN=vt_swaps_4.tsv VT_SWAP_OUT=vt_swaps.tsv
+	$(call vt_session,$(1),$(2),check,func,slow) VT_SWAP_IN=vt_swaps.tsv $(3)
+	$(call vt_session,$(1),$(2),check,shift,slow) VT_SWAP_IN=vt_swaps.tsv $(4)
+	$(call vt_session,$(1),$(2),check,shift,fast) VT_SWAP_IN=vt_swaps.tsv
+	$(call vt_session,$(1),$(2),check,func,fast) VT_SWAP_IN=vt_swaps.tsv VT_SWAP_WRITE=1
+	$(1) do-6_report do-gds
+endef
+
+# $(1) results of the level's release 1.1 database, $(2) this variant's
+vt_swap_start = rm -rf $(2) && mkdir -p $(2) && \
+  for file in $(LKG_START_FILES); do cp $(1)/$$file $(2)/start$${file\#6_final} || exit 1; done && \
+  cp $(1)/6_final.sdc $(2)/6_final.sdc && cp $(CURDIR)/constraints/*.sdc $(2)/
+
+.PHONY: slice-leakage slice-leakage-abstract engine-leakage engine-leakage-views-check
+# SLICE_LKG_AFTER= and ENGINE_LKG_AFTER= start the ECOs on the release 1.1
+# databases already in the build.
+SLICE_LKG_AFTER ?= slice-final
+ENGINE_LKG_AFTER ?= engine-scan-eco slice-leakage-abstract
+slice-leakage: $(SLICE_LKG_AFTER)
+	$(MAKE) --no-print-directory $(SLICE_LKG_RESULTS)/6_final.gds
+	mkdir -p $(SLICE_LKG_FINAL)
+	$(call copy_changed,$(SLICE_FINAL)/1_2_yosys.v,$(SLICE_LKG_FINAL)/1_2_yosys.v)
+	for file in $(filter-out 1_2_yosys.v,$(FINAL_FILES)) vt_swaps.tsv vt_cells.tsv; do \
+	  $(call copy_changed,$(SLICE_LKG_RESULTS)/$$file,$(SLICE_LKG_FINAL)/$$file) || exit 1; \
+	done
+
+$(SLICE_LKG_RESULTS)/6_final.gds: $(addprefix $(SLICE_RESULTS)/,$(LKG_START_FILES)) $(VT_SWAP_SCRIPTS) \
+  constraints/oqe_slice.func.sdc constraints/oqe_slice.shift.sdc
+	$(call vt_swap_start,$(SLICE_RESULTS),$(SLICE_LKG_RESULTS))
+	$(call VT_SWAP,$(SLICE_LKG_FLOW),oqe_slice)
+
+# The swapped slice's views, written as release 1.1's are, one corner a
+# session. The LEF is written again too: it holds the outline, pins and
+# blockages, which the swap leaves as they are.
+slice-leakage-abstract: slice-leakage
+	$(MAKE) --no-print-directory $(SLICE_LKG_RESULTS)/abstract.done
+	mkdir -p $(SLICE_LKG_VIEWS)
+	$(call copy_changed,$(SLICE_LKG_RESULTS)/oqe_slice.lef,$(SLICE_LKG_VIEWS)/oqe_slice.lef)
+	$(call copy_changed,$(SLICE_LKG_RESULTS)/oqe_slice_slow.lib,$(SLICE_LKG_VIEWS)/oqe_slice_SS.lib)
+	$(call copy_changed,$(SLICE_LKG_RESULTS)/oqe_slice_typical.lib,$(SLICE_LKG_VIEWS)/oqe_slice_TT.lib)
+	$(call copy_changed,$(SLICE_LKG_RESULTS)/oqe_slice_fast.lib,$(SLICE_LKG_VIEWS)/oqe_slice_FF.lib)
+	$(call copy_changed,$(SLICE_LKG_RESULTS)/6_final.gds,$(SLICE_LKG_VIEWS)/oqe_slice.gds)
+
+$(SLICE_LKG_RESULTS)/abstract.done: $(SLICE_LKG_RESULTS)/6_final.gds scripts/write_abstract.tcl
+	for corner in slow typical fast; do \
+	  $(SLICE_LKG_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; \
+	done
+	touch $@
+
+# Flat timing's slack of each cell on the swapped slice and release 1.1's
+# engine, which the engine's swaps are held to.
+LKG_FLAT_START := $(OQE_BUILD)/flat_leakage_start
+LKG_FLAT_TABLES := $(LKG_FLAT_START)/cells_func_SS/cell_slack.tsv $(LKG_FLAT_START)/cells_shift_SS/cell_slack.tsv
+$(LKG_FLAT_START)/cells_%/cell_slack.tsv: $(SLICE_LKG_FINAL)/6_final.v $(SLICE_LKG_FINAL)/6_final.spef \
+  $(ENGINE_ECO_FINAL)/6_final.v $(ENGINE_ECO_FINAL)/6_final.spef scripts/flat_cell_slack.tcl scripts/flat_load.tcl
+	$(MAKE) --no-print-directory flat-cells-$* FLAT_BUILD=$(LKG_FLAT_START) FLAT_SLICE_FINAL=$(SLICE_LKG_FINAL) \
+	  FLAT_ENGINE_FINAL=$(ENGINE_ECO_FINAL)
+
+# The engine keeps the checksums of the slice views that it was swapped
+# against, as release 1.1's engine does.
+SLICE_LKG_VIEW_FILES := $(SLICE_LKG_VIEWS)/oqe_slice.lef $(SLICE_LKG_VIEWS)/oqe_slice_SS.lib \
+  $(SLICE_LKG_VIEWS)/oqe_slice_TT.lib $(SLICE_LKG_VIEWS)/oqe_slice_FF.lib $(SLICE_LKG_FINAL)/6_final.v \
+  $(SLICE_LKG_FINAL)/6_final.spef
+lkg_view_sums = sha256sum $(SLICE_LKG_VIEW_FILES) | sed 's| .*/| |'
+engine-leakage: $(ENGINE_LKG_AFTER)
+	$(MAKE) --no-print-directory $(ENGINE_LKG_RESULTS)/6_final.gds
+	mkdir -p $(ENGINE_LKG_FINAL)
+	$(call copy_changed,$(ENGINE_FINAL)/1_2_yosys.v,$(ENGINE_LKG_FINAL)/1_2_yosys.v)
+	for file in $(filter-out 1_2_yosys.v,$(FINAL_FILES)) vt_swaps.tsv vt_cells.tsv slice_views.sha256; do \
+	  $(call copy_changed,$(ENGINE_LKG_RESULTS)/$$file,$(ENGINE_LKG_FINAL)/$$file) || exit 1; \
+	done
+
+$(ENGINE_LKG_RESULTS)/6_final.gds: $(addprefix $(ENGINE_ECO_RESULTS)/,$(LKG_START_FILES)) $(VT_SWAP_SCRIPTS) \
+  constraints/oqe_engine.func.sdc constraints/oqe_engine.shift.sdc $(SLICE_LKG_VIEW_FILES) \
+  $(SLICE_LKG_VIEWS)/oqe_slice.gds $(LKG_FLAT_TABLES)
+	$(call vt_swap_start,$(ENGINE_ECO_RESULTS),$(ENGINE_LKG_RESULTS))
+	$(lkg_view_sums) > $(ENGINE_LKG_RESULTS)/slice_views.sha256
+	$(call VT_SWAP,$(ENGINE_LKG_FLOW),oqe_engine,VT_SWAP_FLAT=$(word 1,$(LKG_FLAT_TABLES)),VT_SWAP_FLAT=$(word 2,$(LKG_FLAT_TABLES)))
+
+engine-leakage-views-check:
+	test -f $(ENGINE_LKG_FINAL)/slice_views.sha256 || { echo "engine-leakage-views-check: no checksums in $(ENGINE_LKG_FINAL)"; exit 1; }
+	$(lkg_view_sums) | cmp -s - $(ENGINE_LKG_FINAL)/slice_views.sha256 || \
+	  { echo "engine-leakage-views-check: the engine's ECO read other slice views"; exit 1; }
+	echo "engine-leakage-views-check: engine's ECO run against the slice views in $(SLICE_LKG_VIEWS)"
+
 engine-check: engine-place
 	$(OPENROAD) -python -exit scripts/check_floorplan.py oqe_engine \
 	  $(ENGINE_RESULTS)/3_place.odb flow/oqe_engine/config.mk
@@ -306,7 +427,12 @@ engine-early: engine-netlist
 BENCH_CORES ?= 4
 MUTANT_CORES ?= 6
 
-test: slice-bench engine-bench model-test early xsim slice-ports
+test: slice-bench engine-bench model-test early xsim slice-ports vt-footprint-test
+
+# The leakage ECO's footprint comparison against pairs whose answer is known
+.PHONY: vt-footprint-test
+vt-footprint-test:
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_splash -exit tests/vt_footprint/selftest.tcl
 
 slice-bench:
 	$(SIGNOFF) run signoff/oqe_slice.toml --only lock,design,bench,coverage -j $(BENCH_CORES)
@@ -323,16 +449,61 @@ model-test:
 # read the final databases wait for both levels' final stages, so that 'make
 # -j signoff' starts them only once the databases exist; FINAL_AFTER= runs
 # them on the databases already in the build.
-# Release 1.1's checks read the ECO's engine. ENGINE_CHECKED=$(ENGINE_FINAL)
-# with FINAL_AFTER=slice-abstract engine-final points them at release 1.0's.
+# The checks read release 1.2's databases, both leakage ECOs' levels;
+# RELEASE=1.1 points them at release 1.1's (the scan port ECO's engine) and
+# RELEASE=1.0 at release 1.0's, with its own folders for the flat timing,
+# scan and hand-off results.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+SLICE_CHECKED ?= $(SLICE_LKG_FINAL)
+SLICE_VIEWS_CHECKED ?= $(SLICE_LKG_VIEWS)
+ENGINE_CHECKED ?= $(ENGINE_LKG_FINAL)
+FINAL_AFTER ?= slice-leakage-abstract engine-leakage
+VIEWS_CHECK ?= engine-leakage-views-check
+VT_FLAT_CHECK ?= 1
+RELEASE_TOML_SLICE ?= signoff/oqe_slice_lkg.toml
+RELEASE_TOML_ENGINE ?= signoff/oqe_engine_lkg.toml
+ENGINE_ABSTRACT_VIEWS ?= $(OQE_BUILD)/oqe_engine_lkg/views
+ENGINE_ABSTRACT_WORK ?= $(OQE_BUILD)/flow/oqe_engine_lkg_abstract
+else ifeq ($(RELEASE),1.1)
+SLICE_CHECKED ?= $(SLICE_FINAL)
+SLICE_VIEWS_CHECKED ?= $(SLICE_VIEWS)
 ENGINE_CHECKED ?= $(ENGINE_ECO_FINAL)
 FINAL_AFTER ?= slice-abstract engine-scan-eco
+RELEASE_TOML_ENGINE ?= signoff/oqe_engine_eco.toml
+FLAT_BUILD ?= $(OQE_BUILD)/flat_1.1
+SCAN_BUILD ?= $(OQE_BUILD)/dft_1.1
+HANDOFF ?= $(OQE_BUILD)/handoff_1.1
+else ifeq ($(RELEASE),1.0)
+SLICE_CHECKED ?= $(SLICE_FINAL)
+SLICE_VIEWS_CHECKED ?= $(SLICE_VIEWS)
+ENGINE_CHECKED ?= $(ENGINE_FINAL)
+FINAL_AFTER ?= slice-abstract engine-final
+RELEASE_TOML_ENGINE ?= signoff/oqe_engine.toml
+FLAT_BUILD ?= $(OQE_BUILD)/flat_1.0
+SCAN_BUILD ?= $(OQE_BUILD)/dft_1.0
+HANDOFF ?= $(OQE_BUILD)/handoff_1.0
+else
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+endif
+VIEWS_CHECK ?= engine-views-check
+VT_FLAT_CHECK ?=
+RELEASE_TOML_SLICE ?= signoff/oqe_slice.toml
 HANDOFF_AFTER ?= $(FINAL_AFTER)
+SCAN_SLICE_DB ?= $(SLICE_CHECKED)/6_final.odb
 SCAN_ENGINE_DB ?= $(ENGINE_CHECKED)/6_final.odb
+XSIM_SLICE_NETLIST ?= $(SLICE_CHECKED)/6_final.v
 XSIM_ENGINE_NETLIST ?= $(ENGINE_CHECKED)/6_final.v
+FINAL_SLICE_DB ?= $(SLICE_CHECKED)/6_final.odb
 FINAL_ENGINE_DB ?= $(ENGINE_CHECKED)/6_final.odb
+SLICE_SIGNOFF_CONFIG ?= $(RELEASE_TOML_SLICE)
+FLAT_SLICE_FINAL ?= $(SLICE_CHECKED)
 FLAT_ENGINE_FINAL ?= $(ENGINE_CHECKED)
+HANDOFF_SLICE_FINAL ?= $(SLICE_CHECKED)
+HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS_CHECKED)
 HANDOFF_ENGINE_FINAL ?= $(ENGINE_CHECKED)
+HANDOFF_TOML_oqe_slice ?= $(RELEASE_TOML_SLICE)
+HANDOFF_TOML_oqe_engine ?= $(RELEASE_TOML_ENGINE)
 include tests/scan/scan.mk
 include tests/xsim/xsim.mk
 include scripts/flat.mk
@@ -341,42 +512,66 @@ include scripts/handoff.mk
 include tb/slice_ports.mk
 
 # SIGN-OFF
-# Both levels to GDS with their ECO stages and release 1.1's scan port ECO,
-# signoff of the slice and of the ECO's engine, flat timing with the clock
-# and budget checks, the scan flush at both levels, the four-state
-# simulation, the slice port checker, the own checks and the hand-off views.
-# Each signoff run has a folder of its own, since a run empties its folder.
+# Both levels to GDS with their ECO stages, release 1.1's scan port ECO and
+# release 1.2's leakage ECOs, signoff of both leakage ECOs' levels, flat
+# timing with the clock and budget checks and the flat floor of the swaps,
+# the scan flush at both levels, the four-state simulation, the slice port
+# checker, the own checks and the hand-off views, all on release 1.2's
+# databases. Each signoff run has a folder of its own, since a run empties
+# its folder.
 SIGNOFF_OUT ?= $(OQE_BUILD)/signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff-slice signoff-engine signoff-engine-1.0 flat-checks
-signoff: signoff-slice signoff-engine flat-checks scan-flush-slice scan-flush-engine xsim xsim-slice-final \
+.PHONY: signoff signoff-slice signoff-engine signoff-slice-1.2 signoff-engine-1.2 signoff-engine-1.0 flat-checks
+signoff: signoff-slice-1.2 signoff-engine-1.2 flat-checks scan-flush-slice scan-flush-engine xsim xsim-slice-final \
   xsim-engine-final slice-ports own-checks handoff
 
+# Release 1.2's levels, the leakage ECOs'
+signoff-slice-1.2: slice-leakage-abstract
+	$(SIGNOFF) run signoff/oqe_slice_lkg.toml -D build=$(OQE_BUILD) --out $(SIGNOFF_OUT)/oqe_slice_lkg \
+	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The engine's check 'levels' reads the slice's report of the same GDS, so
+# the engine's run follows the slice's; SIGNOFF_ENGINE_1.2_AFTER= (for
+# release 1.1's engine SIGNOFF_ENGINE_AFTER=) runs it alone.
+SIGNOFF_ENGINE_1.2_AFTER ?= signoff-slice-1.2
+signoff-engine-1.2: engine-leakage $(SIGNOFF_ENGINE_1.2_AFTER)
+	$(MAKE) --no-print-directory engine-leakage-views-check
+	$(SIGNOFF) run signoff/oqe_engine_lkg.toml -D build=$(OQE_BUILD) --out $(SIGNOFF_OUT)/oqe_engine_lkg \
+	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# Release 1.1's slice (also release 1.0's) and engine, and release 1.0's
+# engine, as they were signed off
+SIGNOFF_ENGINE_AFTER ?= signoff-slice
 signoff-slice: slice-abstract
 	$(SIGNOFF) run signoff/oqe_slice.toml -D build=$(OQE_BUILD) --out $(SIGNOFF_OUT)/oqe_slice \
 	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# The engine's check 'levels' reads the slice's report of the same GDS, so
-# the engine's run follows the slice's; SIGNOFF_ENGINE_AFTER= runs it alone.
-SIGNOFF_ENGINE_AFTER ?= signoff-slice
 signoff-engine: engine-scan-eco $(SIGNOFF_ENGINE_AFTER)
 	$(MAKE) --no-print-directory engine-views-check
 	$(SIGNOFF) run signoff/oqe_engine_eco.toml -D build=$(OQE_BUILD) --out $(SIGNOFF_OUT)/oqe_engine_eco \
 	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# Release 1.0's engine, as it was signed off
 signoff-engine-1.0: engine-final $(SIGNOFF_ENGINE_AFTER)
 	$(MAKE) --no-print-directory engine-views-check
 	$(SIGNOFF) run signoff/oqe_engine.toml -D build=$(OQE_BUILD) --out $(SIGNOFF_OUT)/oqe_engine \
 	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The budget check reads the tables of all four flat timing sessions.
+# Release 1.2's also reads the flat slack of every cell and holds each
+# swap of the leakage ECOs to its floor there.
 flat-checks: $(FINAL_AFTER)
-	$(MAKE) --no-print-directory engine-views-check
-	$(MAKE) --no-print-directory -k -j6 flat-timing clock-insertion
+	$(MAKE) --no-print-directory $(VIEWS_CHECK)
+	$(MAKE) --no-print-directory -k -j6 flat-timing clock-insertion $(if $(VT_FLAT_CHECK),flat-cells)
 	$(MAKE) --no-print-directory flat-budgets
+	$(if $(VT_FLAT_CHECK),$(MAKE) --no-print-directory vt-flat-check)
+
+# Every swap of both leakage ECOs keeps its floor in flat timing, read on
+# both swapped levels by 'make flat-cells'.
+.PHONY: vt-flat-check
+vt-flat-check:
+	$(PYTHON) scripts/vt_flat_check.py $(FLAT_BUILD) $(SLICE_CHECKED)/vt_swaps.tsv $(ENGINE_CHECKED)/vt_swaps.tsv
 
 # A checkout laid anew over a kept build: dates from the commits, so that
 # only stages whose inputs changed run again.

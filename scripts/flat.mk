@@ -51,6 +51,16 @@ clock-insertion: $(CLOCK_INSERTION_TARGETS)
 $(CLOCK_INSERTION_TARGETS): clock-insertion-%:
 	@$(call flat_session,func,$*,clock_$*,clock_insertion.tcl,^(annotation|core_clk|ring_clk|CLOCK INSERTION))
 
+# FLAT SLACK OF EACH CELL
+# Setup slack through every cell at SS in each mode (scripts/flat_cell_slack.tcl),
+# for the engine's leakage ECO and the check after it.
+FLAT_CELL_TARGETS := flat-cells-func_SS flat-cells-shift_SS
+.PHONY: flat-cells $(FLAT_CELL_TARGETS)
+flat-cells: $(FLAT_CELL_TARGETS)
+
+$(FLAT_CELL_TARGETS): flat-cells-%:
+	@$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),cells_$*,flat_cell_slack.tcl,^(annotation|FLAT CELL SLACK))
+
 # SLICE BUDGETS AGAINST THE FLAT TIMING
 # Reads the boundary tables of 'make flat-timing' in both modes and fails
 # where any placed slice asks more of an interface than the slice's budget

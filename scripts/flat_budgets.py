@@ -8,6 +8,20 @@ MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 COLUMNS = ("slice", "interface", "direction", "clock", "equal_max_ps", "equal_min_ps",
            "budget_max_ps", "budget_min_ps", "setup_slack_ps", "hold_slack_ps")
+SLICES = ("u_slice_nw", "u_slice_ne", "u_slice_sw", "u_slice_se")
+# The interfaces that the slice's constraints give budgets in both modes
+# (Timing constraints, section "Slice budgets"), as flat timing groups the
+# slice's ports: every table must hold each of them for each slice.
+INTERFACES = (
+    ("depth", "inp", "core_clk"), ("depth", "out", "core_clk"),
+    ("query", "inp", "core_clk"), ("count", "out", "core_clk"),
+    ("xbar", "inp", "core_clk"), ("xbar", "out", "core_clk"), ("xbar_ready", "out", "core_clk"),
+    ("pass", "inp", "core_clk"), ("pass", "out", "core_clk"),
+    ("ring", "inp", "ring_clk"), ("ring", "out", "ring_clk"),
+    ("reset", "inp", "core_clk"),
+    ("scan", "inp", "core_clk"), ("scan", "inp", "ring_clk"),
+    ("scan", "out", "core_clk"), ("scan", "out", "ring_clk"),
+)
 
 
 def number(row, column, source):
@@ -29,6 +43,19 @@ def read_table(path):
     if not rows:
         raise SystemExit(f"flat budgets: {path}: empty table")
     return rows
+
+
+# Every slice with every interface, each once, and nothing else
+def check_complete(rows, source):
+    found = {}
+    for row in rows:
+        key = (row["slice"], row["interface"], row["direction"], row["clock"])
+        found[key] = found.get(key, 0) + 1
+    wanted = {(slice_name,) + interface for slice_name in SLICES for interface in INTERFACES}
+    problems = [f"no row for {' '.join(key)}" for key in sorted(wanted - set(found))]
+    problems += [f"row not in the slice's constraint set: {' '.join(key)}" for key in sorted(set(found) - wanted)]
+    problems += [f"{count} rows for {' '.join(key)}" for key, count in sorted(found.items()) if count > 1]
+    return [f"{source}: {problem}" for problem in problems]
 
 
 # WORST PLACEMENT OF EACH INTERFACE
@@ -65,6 +92,7 @@ def main():
     flat = Path(sys.argv[1])
     report = []
     misses = []
+    incomplete = []
     checked = 0
     line = "{:<6} {:<11} {:<3} {:<8} {:<2} | {:>7} {:>7} {:>7} {:<10} | {:>7} {:>7} {:>7} {:<10} | {:>8} {:>8}"
     report.append(line.format("mode", "interface", "dir", "clock", "at", "max", "budget", "margin", "worst",
@@ -72,7 +100,9 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             source = flat / f"{mode}_{corner}" / "boundary.tsv"
-            worst = worst_by_interface(read_table(source), source, misses)
+            rows = read_table(source)
+            incomplete += check_complete(rows, source)
+            worst = worst_by_interface(rows, source, misses)
             for (interface, direction, clock), entry in worst.items():
                 budget_max, budget_min = entry["budget"]
                 asked_max, slice_max = entry["max"]
@@ -85,13 +115,15 @@ def main():
                                           f"{asked_min:.1f}", f"{budget_min:.1f}", f"{margin_min:.1f}", slice_min,
                                           f"{entry['setup']:.1f}", f"{entry['hold']:.1f}"))
     report.extend(f"over budget: {miss}" for miss in misses)
-    verdict = "FAIL" if misses else "PASS"
-    report.append(f"flat budgets: {verdict}, {len(misses)} placements over budget, {checked} interface checks "
+    report.extend(f"incomplete table: {problem}" for problem in incomplete)
+    verdict = "FAIL" if misses or incomplete else "PASS"
+    report.append(f"flat budgets: {verdict}, {len(misses)} placements over budget, {len(incomplete)} missing or "
+                  f"unknown rows, {checked} interface checks "
                   f"({' and '.join(MODES)} at {' and '.join(CORNERS)}, four slices each)")
     text = "\n".join(report) + "\n"
     (flat / "budgets.txt").write_text(text)
     sys.stdout.write(text)
-    return 1 if misses else 0
+    return 1 if misses or incomplete else 0
 
 
 if __name__ == "__main__":

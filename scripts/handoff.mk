@@ -20,8 +20,8 @@ HANDOFF_CORES ?= 1
 # but in a flow folder of their own that reads the engine's final database.
 # The engine's flow has no typical corner, so these sessions define one
 # from the typical libraries and the slice's TT view.
-ENGINE_ABSTRACT_VIEWS := $(OQE_BUILD)/oqe_engine/views
-ENGINE_ABSTRACT_WORK := $(OQE_BUILD)/flow/oqe_engine_abstract
+ENGINE_ABSTRACT_VIEWS ?= $(OQE_BUILD)/oqe_engine/views
+ENGINE_ABSTRACT_WORK ?= $(OQE_BUILD)/flow/oqe_engine_abstract
 ENGINE_ABSTRACT_RESULTS := $(ENGINE_ABSTRACT_WORK)/results/asap7/oqe_engine/base
 ENGINE_ABSTRACT_SOURCES := $(abspath $(HANDOFF_ENGINE_FINAL)/6_final.odb $(HANDOFF_ENGINE_FINAL)/6_final.spef)
 ENGINE_ABSTRACT_FLOW = $(MAKE) -j1 --no-print-directory -C $(ENGINE_ABSTRACT_WORK) -f $(FLOW_HOME)/Makefile \
@@ -34,7 +34,7 @@ require_files = for file in $(1); do test -f $$file || { echo "handoff: missing 
 # With the build's own run, the engine must have been built against the
 # slice views that go with it.
 engine-abstract: $(HANDOFF_AFTER)
-	$(if $(HANDOFF_AFTER),$(MAKE) --no-print-directory engine-views-check)
+	$(if $(HANDOFF_AFTER),$(MAKE) --no-print-directory $(VIEWS_CHECK))
 	$(call require_files,$(ENGINE_ABSTRACT_SOURCES) $(foreach tag,SS TT FF,$(HANDOFF_SLICE_VIEWS)/oqe_slice_$(tag).lib))
 	mkdir -p $(ENGINE_ABSTRACT_RESULTS)
 	ln -sf $(ENGINE_ABSTRACT_SOURCES) $(ENGINE_ABSTRACT_RESULTS)/

@@ -14,12 +14,6 @@ sdc = ["constraints/oqe_engine.shift.sdc"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
-[[macro]]
-name = "oqe_slice"
-lef = "$build/oqe_slice/views/oqe_slice.lef"
-gds = "$build/oqe_slice/final/6_final.gds"
-lib = { slow = "$build/oqe_slice/views/oqe_slice_SS.lib", typical = "$build/oqe_slice/views/oqe_slice_TT.lib", fast = "$build/oqe_slice/views/oqe_slice_FF.lib" }
-
 # COVERAGE
 [[coverage.exclude]]
 module = "spine_pass_control"

@@ -8,3 +8,10 @@ build = "build"
 synth = "$build/oqe_engine/final/1_2_yosys.v"
 odb = "$build/oqe_engine/final/6_final.odb"
 gds = "$build/oqe_engine/final/6_final.gds"
+
+# The slice of releases 1.0 and 1.1
+[[macro]]
+name = "oqe_slice"
+lef = "$build/oqe_slice/views/oqe_slice.lef"
+gds = "$build/oqe_slice/final/6_final.gds"
+lib = { slow = "$build/oqe_slice/views/oqe_slice_SS.lib", typical = "$build/oqe_slice/views/oqe_slice_TT.lib", fast = "$build/oqe_slice/views/oqe_slice_FF.lib" }

@@ -16,3 +16,10 @@ start = "$build/oqe_engine/final/6_final.odb"
 keep = ["ports", "pins", "outline", "clock_tree", "logic", "placement"]
 except = ["place5412", "place5415", "place5416", "place5417", "place5480"]
 reason = "buffers on the scan runs to the north slices that the ECO resized to BUFx12f and the legalizer moved to make room, as scripts/scan_eco.tcl lists them in scan_eco_moved.txt; its new cells and the resized cells left in place move no start cell"
+
+# The slice of releases 1.0 and 1.1
+[[macro]]
+name = "oqe_slice"
+lef = "$build/oqe_slice/views/oqe_slice.lef"
+gds = "$build/oqe_slice/final/6_final.gds"
+lib = { slow = "$build/oqe_slice/views/oqe_slice_SS.lib", typical = "$build/oqe_slice/views/oqe_slice_TT.lib", fast = "$build/oqe_slice/views/oqe_slice_FF.lib" }
