@@ -13,7 +13,13 @@ The outline is frozen at 200.556 x 401.76 um for the engine and 85.266 x
 196.56 um for each slice. Every measured figure stands in the table of
 section `Measured figures`_ with its run, all of them from the layouts at
 the frozen outline of release 1.1 (``slice-final-10`` and ``engine-eco-5``,
-release 1.0's engine with the scan port ECO).
+release 1.0's engine with the scan port ECO). Release 1.2, which swaps
+data-path cells of both levels to higher threshold voltages and changes
+no port, pin, outline, place or wire, is not declared yet; its
+development figures, and what a chip would see change (leakage and
+power, the slices' timing views on paths through swapped cells), are in
+the leakage ECO record, and these notes will follow it once its release
+run has passed.
 
 Hand-off views
 --------------

@@ -45,6 +45,11 @@ run                          level  stage        WNS (ps)  TNS (ps) hold    over
 ``slice-final-10``           slice  routed, ECO3 +15.2     0        +4.8    none       0       85.266 x 196.56        22,931
 ``engine-final-12``          engine routed, ECO3 +49.2     0        +10.3   none       0       200.556 x 401.76       14,779
 ``engine-eco-5``             engine scan ECO     +49.8     0        +10.3   none       0       200.556 x 401.76       14,796
+``slice-lkg-1`` (i)          slice  leakage ECO  +15.2     0        +4.8    none       0       85.266 x 196.56        22,931
+``engine-lkg-1`` (i)         engine leakage ECO  +48.4 (i) not run  +10.3   none       not run 200.556 x 401.76       14,796
+``engine-lkg-2`` (i)         engine leakage ECO  +48.4 (i) not run  +10.3   none       not run 200.556 x 401.76       14,796
+``engine-lkg-3`` (i)         engine leakage ECO  +48.4 (i) not run  +10.3   none       not run 200.556 x 401.76       14,796
+``engine-lkg-4`` (i)         engine leakage ECO  +48.4     0        +10.3   none       0       200.556 x 401.76       14,796
 ============================ ====== ============ ========= ======== ======= ========== ======= ====================== ======
 
 Inputs of each run:
@@ -175,6 +180,24 @@ Worst endpoints of ``slice-place-2`` and ``engine-place-2``::
 
 The worst ring paths are the synchronizer first stages, with about 800 ps to
 spare.
+
+- ``slice-lkg-1`` and ``engine-lkg-1`` to ``engine-lkg-4`` (i): release
+  1.2's leakage ECO (``scripts/vt_swap.tcl``) on copies of ``release-7``'s
+  ``slice-final-10`` and ``engine-eco-5`` in a kept build, with the
+  scripts as committed in ``990fe0b`` (earlier rules for ``engine-lkg-1``
+  to ``-3``, as below), 8 threads; the engine's runs read
+  ``slice-lkg-1``'s views. ``engine-lkg-1`` held the spine's swaps to flat
+  timing's slack alone and put 7 placements over the slice's budgets
+  (``flat-routed-13``); ``engine-lkg-2`` held each swapped cell's own loss
+  within its pins' least margin and left 2 over (``flat-routed-14``);
+  ``engine-lkg-3`` held each slice pin's slack within its margin and left
+  2 over (``flat-routed-15``), since the slice's view gives each transition
+  another setup time; ``engine-lkg-4`` holds each pin's arrival or required
+  time. Their setup figures are the ECO's own check at SS, which equals the
+  sign-off's way of reading; ``engine-lkg-1`` to ``-3`` were not signed off.
+  Sign-off: ``signoff-slice-17`` (``--record``) and ``signoff-slice-18``
+  (``--release``) of ``slice-lkg-1``, ``signoff-slice-19`` (``--release``, with ``build`` a link inside the checkout, so that the run records the GDS that the engine's ``levels`` check matches), ``signoff-engine-20`` (``--record``, ``engine-lkg-4``, failed ``levels`` alone, from a build outside the checkout), ``signoff-engine-21`` (``--record``) and ``signoff-engine-22`` (``--release``) of ``engine-lkg-4``; flat timing
+  ``flat-routed-13`` to ``-16`` (``leakage_eco.rst``).
 
 The routed runs' figures are ``signoff``'s, with propagated clocks and
 extracted parasitics, worst over both modes (hold at FF); their inputs and

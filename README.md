@@ -17,6 +17,23 @@ final report. The routed engine of run `engine-final-11` is in
 strip and its routing down the middle, the M7 to M9 supply mesh across;
 release 1.1's scan port ECO changes 53 of its cells and 77 of its nets.
 
+**Release 1.2 is not declared yet.** Its scripts, make targets and sign-off
+configurations are in commit `990fe0b`: a scripted ECO on each routed level
+that swaps data-path cells to a higher threshold voltage of the same
+footprint where the timing does not need the fast cell
+(`scripts/vt_swap.tcl`, record `runs/leakage_eco.rst`), with no cell added,
+removed or moved and no wire changed. On release 1.1's databases, in the
+development runs `slice-lkg-1` and `engine-lkg-4`, both levels give
+**SIGNOFF PASS** in both modes under their own configurations with a
+`[frozen]` table and the leakage goals, and again with the release bars
+(slice `signoff-slice-17` to `-19`, engine `signoff-engine-21` and `-22`). The slice leaks 0.759 mW
+against release 1.1's 1.083 (goal 0.86), the spine 0.168 mW against
+0.344 (goal 0.275), and the engine's power at SS is 44.88 mW against
+48.08. Flat timing, the clock insertion check, the budget check and the
+flat floor of every swap pass on both swapped levels (`flat-routed-16`). What is
+missing for the release is `make signoff` from a clean checkout of the
+release commit; until it has run, release 1.1 stands.
+
 **Release 1.1 is commit `0c2d870`.** It is release 1.0 with one change, a
 scripted ECO on the engine's routed database that brings the scan runs
 between the engine's ports and the slices' scan pins within the slice's
@@ -54,6 +71,33 @@ spine strip and a 4.32 um channel between the slice pairs. Each figure below
 names its run; `runs/runs.rst` gives each run's commit and inputs,
 `runs/layout.rst` its layout record and `runs/release.rst` the release runs.
 
+- **Release 1.2, development runs** (not a release run; `runs/leakage_eco.rst`):
+  the slice `slice-lkg-1`, release 1.1's `slice-final-10` through the
+  leakage ECO, **SIGNOFF PASS** in both modes under
+  `signoff/oqe_slice_lkg.toml` (29 checks in `signoff-slice-17`, 30 with the
+  release bars in `signoff-slice-18` and `-19`, `frozen` and `goals` among
+  them):
+  6,839 cells swapped, none moved, no net rerouted; leakage 0.759 mW
+  (-29.9%), power 10.00 mW (-0.74), setup +15.18 ps at SS (+15.19 in
+  release 1.1), hold +4.85 ps at FF (unchanged), clock latency, skew and
+  clock-pin slew unchanged. The engine `engine-lkg-4`, release 1.1's
+  `engine-eco-5` through the leakage ECO against the swapped slice's views:
+  **SIGNOFF PASS** in both modes under `signoff/oqe_engine_lkg.toml`
+  (30 checks in `signoff-engine-21`, and `signoff-engine-22` with the release
+  bars): 3,627 cells swapped, none moved, no net rerouted; spine leakage
+  0.168 mW (-51.1%), power 44.88 mW with four slices, setup +48.35 ps at
+  SS (+49.78 in release 1.1), hold +10.33 ps at FF (unchanged), clock
+  latency, skew, clock-pin slew (55.7 ps at TT) and port skew unchanged,
+  static IR drop 0.95%. Flat timing (`flat-routed-16`): `func` +16.5 ps at SS,
+  hold +7.2 ps at FF, `shift` +757.3 ps, clock insertion 484.8 ps and skew
+  92.9 / 62.5 ps as in release 1.1; the budget check passes all 64, the
+  least margin now 2.4 ps (`u_slice_ne` query inputs, 53.6 ps in release
+  1.1); every swap keeps its flat floor (`make vt-flat-check`). The scan
+  flush of all 4 slice and 20 engine chains, the four-state simulations of
+  both swapped netlists, the own checks (SLVT 5.3% in the slice, 1.8% in
+  the spine, 4.8% together) and the hand-off views pass on them. Earlier
+  rule sets at the engine, `engine-lkg-1` to `-3`, failed the budget
+  check.
 - **Release 1.1, slice** (run `slice-final-10` of `release-7`, bit for bit
   `slice-final-9`): **SIGNOFF PASS** in both modes against the revised
   constraint set (`signoff-slice-16`, 28 checks with `record` written, and
@@ -146,6 +190,24 @@ database in both.
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | |
 
+Release 1.2's development runs against release 1.1, with the targets of
+the leakage ECO: slice `slice-lkg-1` (`signoff-slice-17` to `-19`),
+engine `engine-lkg-4` (`signoff-engine-21`, and `signoff-engine-22` with the release bars), flat timing `flat-routed-16`, own
+checks on the same databases (`runs/leakage_eco.rst`).
+
+| figure | target | slice 1.1 | slice 1.2 | engine 1.1 | engine 1.2 | flat 1.1 | flat 1.2 |
+|---|---|---|---|---|---|---|---|
+| leakage at SS | slice at most 0.86 mW, spine at most 0.275 mW | 1.083 mW | 0.759 mW | 0.344 mW | 0.168 mW | | |
+| power at SS | at most release 1.1's | 10.738 mW | 9.998 mW | 48.079 mW | 44.88 mW | | |
+| setup at SS, `func` | within 2 ps of release 1.1 | +15.19 ps | +15.18 ps | +49.78 ps | +48.35 ps | +16.5 ps | +16.5 ps |
+| setup at SS, `shift` | within 2 ps of release 1.1 | +775.14 ps | +775.13 ps | +757.31 ps | +757.31 ps | +757.3 ps | +757.3 ps |
+| hold at FF | no lower than release 1.1 | +4.85 ps | +4.85 ps | +10.33 ps | +10.33 ps | +7.2 ps | +7.2 ps |
+| slice budgets (`make flat-budgets`) | 64 of 64 | | | | | PASS | PASS, least margin 2.4 ps (was 4.6) |
+| clock insertion and skew | unchanged | 222.7 ps, 42.5 ps | the same | 419.1 ps, 54.2 ps | the same | 484.8 ps, 92.9 / 62.5 ps | the same |
+| SLVT share | at most 28% | 24.1% | 5.3% | 12.3% | 1.8% | 22.5% | 4.8% |
+| `[frozen]` | no cell moved, no wire changed | | 6,839 resized, 0 moved, 0 rerouted | | 3,627 resized, 0 moved, 0 rerouted | | |
+| static IR drop | 1.0% slice, 2.0% engine | 0.32% | 0.31% | 0.98% | 0.95% | | |
+
 ## Closed and open
 
 Closed:
@@ -177,7 +239,46 @@ Closed:
   the flat slack of release 1.1 (constraints document, section "Revision
   from flat timing").
 
-Open: nothing that a target or sign-off check asks. Known weaknesses:
+- release 1.2's leakage ECOs on both levels, each with its own sign-off
+  configuration, `[frozen]` table and leakage goals, SIGNOFF PASS in both
+  modes and with the release bars in development runs, with flat timing,
+  the clock insertion check, the budget check and the flat floor of the
+  swaps passing (`runs/leakage_eco.rst`); the budget check now also fails
+  where a table lacks a slice or an interface of the slice's constraint
+  set.
+
+Open: `make signoff` from a clean checkout of release 1.2's commit has not
+been run, so release 1.2 is not declared; its figures above come from
+development runs on release 1.1's databases in a kept build. Known
+weaknesses:
+- the leakage ECO is greedy, one cell at a time in order of slack, and not
+  an optimum; it keeps every register and latch and the whole clock tree
+  at their threshold voltages (the registers' clock pins load the tree),
+  so the slice keeps 0.081 mW and the spine 0.085 mW of register leakage,
+  mostly LVT; its hold rule takes back swaps that cost a neighbour's path
+  under 15 ps as little as 0.1 ps;
+- the ECO's swap step judges each swap on a timing graph updated after
+  every swap, and that graph read 41 of the slice's port paths at 100 ps
+  or more where a graph built anew read 80.5 to 90.1 ps; the prune that
+  follows, on a new graph, takes such swaps back, but the first choice is
+  made on the updated figures;
+- the slice's swaps are judged at the slice: its port paths keep 100 ps
+  there, and flat timing judges the result afterwards (`make vt-flat-check`),
+  not while swapping; the engine's swaps are judged against flat timing's
+  slack and budget margins read before the engine's ECO, with 2 ps kept in
+  each margin;
+- the ECO's floors and the flat check's floors are figures of release 1.1
+  written into `scripts/vt_swap.tcl` and `scripts/vt_flat_check.py`;
+- hold at SS in `func` falls from +23.5 to +23.2 ps at the slice and flat
+  (hold at FF, which the rules keep, is unchanged);
+- the spine's swaps spend the slack that the slice budgets left on the
+  paths into the slices: every placement stays within its budget, but the
+  least margins fall from 53.6 to 2.4 ps (query inputs), 43.8 to 3.6 ps
+  (crossbar outputs), 56.2 to 3.7 ps (ring-chain scan outputs) and 67.6 to
+  4.2 ps (depth inputs) (`flat-routed-16`); the ECO keeps 2 ps of each;
+- a sign-off run that reads a build outside the checkout records no hash
+  of the GDS, and the engine's check `levels` then finds no slice run for
+  it (`signoff-engine-20`): `build` must be a link inside the checkout;
 - three mutants survive signoff's mutant check; the slice port checker,
   which runs beside signoff, catches two of them in scratch runs, and one
   (survivor 107, `request_armed` through a core reset) is shown unreachable
@@ -229,7 +330,9 @@ Each check below is a script of the project, seen to fail once on a bad input
 | four-state reset simulation (Icarus) | `make xsim` (in CI), `make xsim-slice-final`, `make xsim-engine-final` | `runs/four_state.rst` | RTL and the final netlists of `slice-final-10` and `engine-eco-5`: three runs pass at each (`release-7`) |
 | slice port rules on every bench run | `make slice-ports` (in CI) | `runs/bench_resets.rst`, `runs/mutants.rst` | 12 runs, 4 slices, no violation (`release-7`) |
 | flat timing, both levels, both modes, SS and FF | `make -j4 flat-timing` | `runs/flat_timing.rst` | PASS in all four sessions (`flat-routed-12`): `func` setup +16.5 ps at SS, hold +7.2 ps at FF |
-| slice budgets in every placement, both modes, SS and FF | `make flat-budgets` | `runs/scan_eco.rst` (fails on `flat-routed-8`, 8 placements over budget) | PASS, 64 interface checks (`flat-routed-12`) |
+| slice budgets in every placement, both modes, SS and FF | `make flat-budgets` | `runs/scan_eco.rst` (fails on `flat-routed-8`, 8 placements over budget), `runs/leakage_eco.rst` (fails on a table without one slice's rows, 16 rows missing; fails on `flat-routed-13` and `-14`) | PASS, 64 interface checks (`flat-routed-12`; release 1.2 `flat-routed-16`) |
+| flat floor of every leakage swap, both levels, both modes at SS | `make vt-flat-check` | `runs/leakage_eco.rst` (fails on a table with one swapped cell's slack set to 12 ps) | PASS (`flat-routed-16`) |
+| footprints of threshold-voltage twins | `make vt-footprint-test` (in CI) | `runs/leakage_eco.rst` | six pairs answered as known: three twins alike, three other pairs differ |
 | clock insertion 595 ps and skew 100 ps, both levels | `make clock-insertion` | `runs/flat_timing.rst`, `runs/clock_tree.rst` | PASS (`flat-routed-12`): latest sink 484.8 ps, skew 92.9 ps at SS and 62.5 ps at FF |
 | SLVT share, each level and together | `make slvt-share` | `runs/own_checks.rst` | slice 24.1%, spine 12.3%, together 22.5% (`release-7`) |
 | slice feed points against the engine's via stacks | `make feed-points` | `runs/own_checks.rst` | 288 of 288 per net in all four slices (`release-7`) |
@@ -246,16 +349,19 @@ and time, and Python 3 with pytest (`.ci/run` installs what is missing).
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench and coverage at both levels, mutants, the model's tests, the four-state simulation, the slice through global placement with the flow checks and the floorplan check, and `signoff run --early` at both levels |
-| `make -j3 signoff` | release 1.1 from committed files: both levels to GDS with their ECO rounds (release 1.0's databases), the scan port ECO on the engine (`make engine-scan-eco`), `signoff run` of the slice and of the ECO's engine (`signoff-slice`, `signoff-engine`), flat timing with the clock and budget checks (`flat-checks`), the scan flush, the four-state simulations, the slice port checker, the own checks and the hand-off views, all on the ECO's engine |
-| release 1.0 | `make signoff-engine-1.0` signs off release 1.0's engine (`signoff/oqe_engine.toml`, `build/signoff/oqe_engine`); `make flat-checks own-checks scan-flush-engine xsim-engine-final handoff ENGINE_CHECKED=build/oqe_engine/final FINAL_AFTER="slice-abstract engine-final" HANDOFF_TOML_oqe_engine=signoff/oqe_engine.toml` runs the checks on it (add `FLAT_BUILD=build/flat_1.0 HANDOFF=build/handoff_1.0 SCAN_BUILD=build/dft_1.0` to keep release 1.1's results), or `make signoff` in a checkout of commit `5fc8b4d` |
+| `make test` | the CI checks: lock, design, bench and coverage at both levels, mutants, the model's tests, the four-state simulation, the slice through global placement with the flow checks and the floorplan check, `signoff run --early` at both levels, and the leakage ECO's footprint comparison test |
+| `make -j3 signoff` | release 1.2 from committed files: both levels to GDS with their ECO rounds (release 1.0's databases), the scan port ECO on the engine (release 1.1's), both leakage ECOs (`make slice-leakage`, `make slice-leakage-abstract`, `make engine-leakage`), `signoff run` of both swapped levels (`signoff-slice-1.2`, `signoff-engine-1.2`), flat timing with the clock and budget checks and the flat floor of the swaps (`flat-checks`), the scan flush, the four-state simulations, the slice port checker, the own checks and the hand-off views, all on release 1.2's databases |
+| release 1.1 | `make signoff-slice signoff-engine` signs off release 1.1's slice and engine (`signoff/oqe_slice.toml`, `signoff/oqe_engine_eco.toml`); `make flat-checks own-checks scan-flush-slice scan-flush-engine xsim-slice-final xsim-engine-final handoff RELEASE=1.1` runs the checks on them, into `build/flat_1.1`, `build/dft_1.1` and `build/handoff_1.1`; or `make signoff` in a checkout of commit `0c2d870` |
+| release 1.0 | `make signoff-engine-1.0` signs off release 1.0's engine (`signoff/oqe_engine.toml`, `build/signoff/oqe_engine`), and the checks as for release 1.1 with `RELEASE=1.0`; or `make signoff` in a checkout of commit `5fc8b4d` |
 | `make slice-final`, `make engine-final` | each level to GDS: synthesis, floorplan, placement, clock tree, global and detailed routing, three routed ECO rounds (`scripts/eco.tcl`; the second and third on the parasitics that `scripts/eco_extract.tcl` extracts, with the port budgets measured again by `scripts/eco_budgets.tcl`, the third with delay cells by `scripts/eco_delay_cells.tcl`) and the final stage; the engine starts from the routed slice's views (`make slice-abstract`) and restarts from synthesis when their content changes |
 | `make engine-scan-eco` | release 1.1's scan port ECO (`scripts/scan_eco.tcl`) on a copy of the engine's final database, in the flow variant `scan_eco`, with the flow's final report and merge after it; results in `build/oqe_engine_eco/final/` |
+| `make slice-leakage`, `make slice-leakage-abstract`, `make engine-leakage` | release 1.2's leakage ECOs (`scripts/vt_swap.tcl`) on copies of release 1.1's final slice and ECO engine, in the flow variant `leakage`, one session for each step, mode and corner, with the flow's final report and merge after each; the slice's views of one corner a session; results in `build/oqe_slice_lkg/` and `build/oqe_engine_lkg/final/`, with the swaps in `vt_swaps.tsv`; the engine's ECO reads flat timing's slack of each cell and each slice pin's budget margin (`make flat-cells` on the swapped slice and release 1.1's engine, into `build/flat_leakage_start`); `SLICE_LKG_AFTER=` and `ENGINE_LKG_AFTER=` start them on the databases already in the build |
+| `make vt-flat-check`, `make vt-footprint-test` | the flat floor of every swap of both leakage ECOs, read from `make flat-cells` on both swapped levels; the footprint comparison of the leakage ECO against pairs whose answer is known (in `make test`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of both levels with manifests, in `build/handoff/` |
 | `make commit-dates` | gives a checkout laid anew over a kept build its commits' dates, so that only changed stages run again |
 | `make engine-power-sources` | the supply feed points of both levels, written into `signoff/*.power.toml` |
-| `signoff run signoff/oqe_slice.toml`, then `signoff/oqe_engine_eco.toml` | sign-off of the slice and of release 1.1's engine (`signoff/oqe_engine.toml` for release 1.0's; both include `signoff/oqe_engine.common.toml`) |
-| `make -j4 flat-timing`, `make clock-insertion`, `make flat-budgets` | flat timing of both levels, clock insertion and skew, and the slice's budgets against it, which fails where any placement asks more than a budget in either mode at SS or FF; `make flat-export` writes the engine's netlist and estimated SPEF from its global route for a run before detailed routing |
+| `signoff run signoff/oqe_slice_lkg.toml`, then `signoff/oqe_engine_lkg.toml` | sign-off of release 1.2's slice and engine; `signoff/oqe_slice.toml` and `signoff/oqe_engine_eco.toml` for release 1.1's, `signoff/oqe_engine.toml` for release 1.0's engine; the slice's configurations include `signoff/oqe_slice.common.toml`, the engine's `signoff/oqe_engine.common.toml` |
+| `make -j4 flat-timing`, `make clock-insertion`, `make flat-budgets` | flat timing of both levels, clock insertion and skew, and the slice's budgets against it, which fails where any placement asks more than a budget in either mode at SS or FF, and where a table lacks any of the four slices or any interface of the slice's constraint set; `make flat-export` writes the engine's netlist and estimated SPEF from its global route for a run before detailed routing |
 | `make own-checks`, `make scan-flush-slice`, `make scan-flush-engine`, `make xsim` | the layout checks, the scan shift simulations and the four-state simulation; the checks of the final databases first make both levels' final stages, and `FINAL_AFTER=` runs them on the databases in the build (`SIGNOFF_ENGINE_AFTER=`, `ENGINE_AFTER=` and `HANDOFF_AFTER=` do the same for the engine's sign-off, its flow and the hand-off views) |
 | `make input-transition-probe` | the slack that the slice's inputs lose by input transition, behind the 150 ps limit of its views |
 | `make pictures` | the placed layout pictures in `build/pictures/` |
