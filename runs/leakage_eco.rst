@@ -423,7 +423,13 @@ Sign-off before and after
 
 Printed by ``scripts/signoff_compare.py`` from the sign-off reports
 (``report.json``); each level's release 1.2 figures under its own
-configuration, with the ``[frozen]`` table's figures.
+configuration, with the ``[frozen]`` table's figures. Verdicts:
+``signoff-slice-17`` SIGNOFF PASS (29 checks, ``--record``),
+``signoff-slice-18`` and ``-19`` SIGNOFF PASS (30 checks, ``--release``,
+``record`` among them); ``signoff-engine-20`` SIGNOFF FAIL on ``levels``
+alone (below), ``signoff-engine-21`` SIGNOFF PASS (30 checks,
+``--record``, ``levels``, ``frozen`` and ``goals`` among them) and
+``signoff-engine-22`` SIGNOFF PASS (31 checks, ``--release``).
 
 ::
 

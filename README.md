@@ -83,8 +83,8 @@ names its run; `runs/runs.rst` gives each run's commit and inputs,
   clock-pin slew unchanged. The engine `engine-lkg-4`, release 1.1's
   `engine-eco-5` through the leakage ECO against the swapped slice's views:
   **SIGNOFF PASS** in both modes under `signoff/oqe_engine_lkg.toml`
-  (30 checks in `signoff-engine-21`, and `signoff-engine-22` with the release
-  bars): 3,627 cells swapped, none moved, no net rerouted; spine leakage
+  (30 checks in `signoff-engine-21`, 31 with the release bars in
+  `signoff-engine-22`, `frozen`, `levels` and `goals` among them): 3,627 cells swapped, none moved, no net rerouted; spine leakage
   0.168 mW (-51.1%), power 44.88 mW with four slices, setup +48.35 ps at
   SS (+49.78 in release 1.1), hold +10.33 ps at FF (unchanged), clock
   latency, skew, clock-pin slew (55.7 ps at TT) and port skew unchanged,
