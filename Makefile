@@ -573,6 +573,16 @@ flat-checks: $(FINAL_AFTER)
 vt-flat-check:
 	$(PYTHON) scripts/vt_flat_check.py $(FLAT_BUILD) $(SLICE_CHECKED)/vt_swaps.tsv $(ENGINE_CHECKED)/vt_swaps.tsv
 
+# The release databases of this build against those of another build
+# (REF_BUILD), file by file, dates aside: a release run against the
+# development runs or the release before it.
+RELEASE_FOLDERS ?= oqe_slice/final oqe_slice/views oqe_engine/final oqe_engine_eco/final \
+  oqe_slice_lkg/final oqe_slice_lkg/views oqe_engine_lkg/final oqe_engine_lkg/views
+.PHONY: build-compare
+build-compare:
+	$(if $(REF_BUILD),,$(error build-compare: set REF_BUILD to the build folder to compare with))
+	$(PYTHON) scripts/build_compare.py $(OQE_BUILD) $(REF_BUILD) $(RELEASE_FOLDERS)
+
 # A checkout laid anew over a kept build: dates from the commits, so that
 # only stages whose inputs changed run again.
 .PHONY: commit-dates
