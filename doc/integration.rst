@@ -12,14 +12,15 @@ expect there.
 The outline is frozen at 200.556 x 401.76 um for the engine and 85.266 x
 196.56 um for each slice. Every measured figure stands in the table of
 section `Measured figures`_ with its run, all of them from the layouts at
-the frozen outline of release 1.1 (``slice-final-10`` and ``engine-eco-5``,
-release 1.0's engine with the scan port ECO). Release 1.2, which swaps
-data-path cells of both levels to higher threshold voltages and changes
-no port, pin, outline, place or wire, is not declared yet; its
-development figures, and what a chip would see change (leakage and
-power, the slices' timing views on paths through swapped cells), are in
-the leakage ECO record, and these notes will follow it once its release
-run has passed.
+the frozen outline of release 1.2 (``slice-lkg-2`` and ``engine-lkg-5``,
+release 1.1's levels through the leakage ECO, run ``release-8``). Release
+1.2 swaps data-path cells of both levels to higher threshold voltages and
+changes no port, pin, outline, place or wire. What a chip sees change from
+release 1.1: leakage and power (the engine 44.88 mW at SS against 48.08),
+and the engine's timing views on paths through swapped cells, whose arcs
+are slower by what the sign-off's slack shows (setup at SS +48.35 ps
+against +49.78); the LEF is the same. The leakage ECO record gives
+release 1.1's figures beside release 1.2's.
 
 Hand-off views
 --------------
@@ -292,55 +293,56 @@ Every figure below comes from the layouts at the frozen outline. Those marked
      - run
    * - ``core_clk`` insertion to every flop and SRAM of both levels, SS
      - 391.9 to 484.8 ps, mean 437.2 (limit 595)
-     - ``flat-routed-12``
+     - ``flat-routed-17``
    * - the same at FF
      - 248.8 to 311.3 ps, mean 276.5
-     - ``flat-routed-12``
+     - ``flat-routed-17``
    * - ``ring_clk`` insertion, SS and FF
      - 341.6 to 376.5 ps, mean 349.8; 209.7 to 245.5 ps, mean 221.5
-     - ``flat-routed-12``
+     - ``flat-routed-17``
    * - ``core_clk`` skew across both levels, SS and FF
      - 92.9 ps and 62.5 ps (limit 100)
-     - ``flat-routed-12``
+     - ``flat-routed-17``
    * - spine flops and latches, ``core_clk`` at SS
      - 400.8 to 454.9 ps, mean 419.1
-     - ``flat-routed-12``
+     - ``flat-routed-17``
    * - slice flops and SRAMs, ``core_clk`` at SS, mean of each placement
      - 439.2 (NE), 439.7 (NW), 447.9 (SE), 448.6 (SW) ps
-     - ``flat-routed-12``
+     - ``flat-routed-17``
    * - SRAM clock lead over the flops that drive its inputs, ``core_clk``
      - 25.8 to 54.8 ps at SS, 20.3 to 34.8 ps at FF
-     - ``flat-routed-12``
+     - ``flat-routed-17``
    * - slice's own tree, ``core_clk`` latency at its port registers, SS
      - 222.7 ps, with the port driven by ``BUFx4_ASAP7_75t_R``
-     - ``signoff-slice-16`` (layout ``slice-final-10``)
+     - ``signoff-slice-20`` (layout ``slice-lkg-2``)
    * - engine's tree up to the slices' clock pins, ``core_clk`` at SS
      - about 216 to 226 ps, the slices' means less the slice's own 222.7 ps
-     - ``flat-routed-12``, ``signoff-slice-16``
+     - ``flat-routed-17``, ``signoff-slice-20``
    * - engine's clock latency at its port registers, ``core_clk`` at SS
      - 419.1 ps; port skew 14.0 ps, and 18.9 ps at FF, the worst corner (limit 47.15)
-     - ``signoff-engine-19`` (layout ``engine-eco-5``)
+     - ``signoff-engine-23`` (layout ``engine-lkg-5``)
    * - static IR drop, slice
-     - 0.32% (2.0 mV) of its 1.0%, *estimate*
-     - ``signoff-slice-16``
+     - 0.31% (1.9 mV) of its 1.0%, *estimate*
+     - ``signoff-slice-20``
    * - static IR drop, engine
-     - 0.98% (6.2 mV) of its 2.0%, *estimate*
-     - ``signoff-engine-19``
+     - 0.95% (6.0 mV) of its 2.0%, *estimate*
+     - ``signoff-engine-23``
    * - feed points of the engine
      - 45 a net on M9, 43.2 um apart
-     - ``signoff-engine-19``
+     - ``signoff-engine-23``
    * - power at SS, ``workload`` bench run
-     - 48.1 mW, of which the spine 5.11 mW (the engine's total less the 42.95 mW that it counts for its four slices) and each slice 10.74 mW and its four SRAMs 4.83 mW, *estimate*
-     - ``signoff-engine-19``, ``signoff-slice-16``
+     - 44.88 mW, of which the spine 4.89 mW (the engine's total less the 39.99 mW that it counts for its four slices) and each slice 10.00 mW and its four SRAMs 4.83 mW, *estimate*; leakage 0.168 mW in the spine and 0.759 mW a slice (release 1.1: 48.08 mW)
+     - ``signoff-engine-23``, ``signoff-slice-20``
    * - scan chain lengths
      - see section `Scan`_
-     - ``slice-final-10``, ``engine-eco-5``
+     - ``slice-lkg-2``, ``engine-lkg-5``
 
 Both levels give SIGNOFF PASS in both modes, in the release run
-``release-7`` of release 1.1 (runs ``signoff-slice-16`` and
-``signoff-engine-19``, the engine under its ECO configuration) and again
-with the release bars on the same databases (``signoff-slice-15`` and
-``signoff-engine-18``).
+``release-8`` of release 1.2 (runs ``signoff-slice-20`` and
+``signoff-engine-23``, each level under its leakage ECO configuration)
+and again with the release bars on the same databases
+(``signoff-slice-21`` and ``signoff-engine-24``). Release 1.1's levels
+passed in ``release-7`` (``signoff-slice-16``, ``signoff-engine-19``).
 Flat timing across both levels passes in both modes at SS and FF, and so
 do the clock insertion check and the budget check of the slice's
-interfaces in all four placements (run ``flat-routed-12``).
+interfaces in all four placements (run ``flat-routed-17``).

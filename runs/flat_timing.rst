@@ -701,3 +701,15 @@ The worst setup path is now ``scan_in[2]`` into ``u_slice_nw``'s
 path of ``flat-routed-8`` follows at +17.9 ps. Clock insertion is unchanged
 (latest sink 484.8 ps, core clock skew 92.9 and 62.5 ps), since the ECO
 touches no clock net. ``flat-routed-11`` reads +10.6 ps on the same path.
+
+Later flat runs
+---------------
+
+- ``flat-routed-12``: release 1.1's release run (``runs/release.rst``,
+  section "release-7"), equal line for line to ``flat-routed-10``.
+- ``flat-routed-13`` to ``-16``: the leakage ECO's development runs on the
+  swapped levels (``runs/leakage_eco.rst``): ``func`` setup +16.5 ps at SS
+  and hold +7.2 ps at FF in ``flat-routed-16``, hold at SS +23.2 ps.
+- ``flat-routed-17``: release 1.2's release run (``runs/release.rst``,
+  section "release-8"), every table and report byte for byte that of
+  ``flat-routed-16``.

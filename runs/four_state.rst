@@ -101,6 +101,8 @@ which calls both targets), all three runs pass on the final netlists of
 three times at each level).
 In release 1.1's release run ``release-7`` (commit ``0c2d870``), the same
 on ``slice-final-10`` and the ECO's engine ``engine-eco-5``.
+In release 1.2's release run ``release-8`` (commit ``978d31f``), the same
+on the swapped netlists of ``slice-lkg-2`` and ``engine-lkg-5``.
 
 The first netlist runs failed on ``scan_out`` alone, 493 unknown samples in
 every run. In a netlist, ``scan_out`` is the last flop of a stitched chain,

@@ -621,9 +621,12 @@ Checks of the checks
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- ``make signoff`` from a clean checkout of release 1.2's commit: not run;
-  the figures here come from development runs in a kept build, whose
-  release 1.1 databases are ``release-7``'s. Release 1.2 is not declared.
+- The figures here come from development runs in a kept build, whose
+  release 1.1 databases are ``release-7``'s. ``make signoff`` from a clean
+  checkout of release 1.2's commit ``978d31f`` (run ``release-8``,
+  ``runs/release.rst``) gave the same databases (``slice-lkg-2`` and
+  ``engine-lkg-5``), the same figures and SIGNOFF PASS at both levels
+  (``signoff-slice-20`` and ``-21``, ``signoff-engine-23`` and ``-24``).
 - The sign-off runs that read the build from outside the checkout
   (``signoff-slice-17``, ``-18``, ``signoff-engine-20``) record no hash of
   the GDS, so the engine's check ``levels`` found no slice run that had

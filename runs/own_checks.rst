@@ -183,6 +183,18 @@ spine with 17 cells more (the ECO's delay cells) and 32 more SLVT::
   PASS oqe_slice: floorplan and scan
   PASS oqe_engine: floorplan and scan
 
+Release 1.2's release run ``release-8`` (commit ``978d31f``), on the
+swapped levels ``slice-lkg-2`` and ``engine-lkg-5``: all pass, with as many
+cells as release 1.1 and most of them now RVT::
+
+  oqe_slice                   17933     3785     1213    22931    5.3%
+  oqe_engine spine            10360     4164      272    14796    1.8%
+  engine with 4 slices        82092    19304     5124   106520    4.8%
+  PASS SLVT: at most 28% at each level and over the engine
+  PASS feed points: the sources of oqe_slice are the engine's via stacks on all 4 copies
+  PASS oqe_slice: floorplan and scan
+  PASS oqe_engine: floorplan and scan
+
 Not checked
 -----------
 

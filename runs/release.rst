@@ -28,6 +28,7 @@ run             commit        how it ended
                               SIGNOFF PASS, and again with the release bars;
                               see below (release 1.0)
 ``release-7``   ``0c2d870``   completed in 5 h 38 min, status 0; slice and ECO engine SIGNOFF PASS; see below (release 1.1)
+``release-8``   ``978d31f``   completed in 5 h 35 min, status 0; both leakage ECO levels SIGNOFF PASS; see below (release 1.2)
 =============== ============= ====================================================
 
 ``release-4``
@@ -432,3 +433,130 @@ power with four slices               48.06 mW         48.08 mW
 ==================================== ================ ================
 
 Every difference comes from the scan port ECO (scan port ECO record).
+
+``release-8``: release 1.2
+--------------------------
+
+``make -k -j3 signoff`` in a fresh clone of commit ``978d31f``, ``build``
+a link inside the checkout to an empty folder under ``/var/cache``,
+started at 23:25:45 UTC, ``SIGNOFF_FLAGS`` at its default, ``--record``.
+The make ended at 05:00:32 UTC with status 0 after **5 h 35 min**. No
+other run shared the machine until the slice's sign-off, after which the
+two ``--release`` sign-offs below ran beside it.
+
+Release 1.1's databases, rebuilt on the way:
+
+- the slice (run ``slice-final-11``): synthesis to GDS with its three ECO
+  rounds and its views in 2 h 54 min (23:25 to 02:19 UTC);
+- the engine (run ``engine-final-13``), from synthesis against those views
+  to GDS in 1 h 25 min (02:19 to 03:44 UTC), and the scan port ECO on it
+  (run ``engine-eco-6``, 03:44 to 03:56 UTC).
+
+Release 1.2's leakage ECOs:
+
+- the slice (run ``slice-lkg-2``, ``make slice-leakage`` and
+  ``slice-leakage-abstract``), 02:19 to 02:44 UTC beside the engine's
+  flow: the swap, the four prune sessions and the four check sessions,
+  the final report, the merge and the three views;
+- flat timing's slack of each cell on the swapped slice and release 1.1's
+  engine (``make flat-cells``), then the engine (run ``engine-lkg-5``,
+  ``make engine-leakage``), 04:00 to 04:10 UTC.
+
+``make build-compare`` (``scripts/build_compare.py``) compared each
+database file by file, a SPEF's ``*DATE`` line and the dates inside a GDS
+aside. Against ``release-7``'s build, release 1.1's databases are the
+same in all 25 files (``oqe_slice/final``, ``oqe_slice/views``,
+``oqe_engine/final``, ``oqe_engine_eco/final``)::
+
+  build compare: PASS, 18 same, 7 same but dates, 0 different, 0 missing
+
+Against the development build of ``slice-lkg-1`` and ``engine-lkg-4``
+(``runs/leakage_eco.rst``), 24 of 26 files are the same (the databases,
+netlists, SDCs, SPEFs and GDS files, swap tables, the slice's LEF and
+Liberty views and the engine's LEF and FF and TT views)::
+
+  DIFFERENT       oqe_engine_lkg/final/slice_views.sha256
+  DIFFERENT       oqe_engine_lkg/views/oqe_engine_SS.lib
+  build compare: FAIL, 19 same, 5 same but dates, 2 different, 0 missing
+
+The first holds the checksums of the slice views that the engine's ECO
+read, the slice's SPEF among them, whose date line differs. In the
+second, written by ``make handoff`` from the engine's final database, the
+two ``setup_rising`` groups of ``core_rst_n`` and of ``ring_rst_n``, one
+for each clock, stand in the other order; sorted, the two files have the
+same lines. The timer writes these groups in an order that is not fixed
+from one session to the next; what they say is the same.
+
+Sign-off in the run, ``--record``:
+
+- ``signoff-slice-20`` (``signoff/oqe_slice_lkg.toml``, 02:44 to 03:11
+  UTC): **SIGNOFF PASS**, 28 checks (``lock``, which needs the lock beside
+  the checkout, and ``levels``, ``faults``, ``record``, ``antenna`` and
+  ``rebuilt`` not applicable); every figure of its report equals
+  ``signoff-slice-17``'s, the development run's;
+- ``signoff-engine-23`` (``signoff/oqe_engine_lkg.toml``, after the
+  slice's; 04:10 to 05:00 UTC): **SIGNOFF PASS**, 29 checks, ``frozen``,
+  ``levels`` and ``goals`` among them; every figure of its report equals
+  ``signoff-engine-21``'s.
+
+``runs/signoff.csv`` was left unchanged by both.
+
+The release bars on the run's build, from the same checkout, each with its
+own ``--out`` (``build/signoff/oqe_slice_lkg_release`` and
+``oqe_engine_lkg_release``), 4 cores each:
+
+- ``signoff-slice-21`` (``--release``, 03:38 to 04:23 UTC): **SIGNOFF
+  PASS**, 29 checks, ``record`` among them (17 of 17 figures as recorded);
+  every figure equals ``signoff-slice-19``'s;
+- ``signoff-engine-24`` (``--release``, 04:12 to 05:38 UTC): **SIGNOFF
+  PASS**, 30 checks, ``record`` (17 of 17), ``levels``, ``frozen`` and
+  ``goals`` among them; every figure equals ``signoff-engine-22``'s.
+
+Flat timing of both levels in the run (``flat-routed-17``, ``make
+flat-checks`` on the swapped levels): every table and report of the four
+sessions, of the clock insertion check, of the cell tables and the budget
+table is byte for byte that of ``flat-routed-16``. All four sessions pass
+(``func`` setup +16.5 ps at SS, hold +7.2 ps at FF; ``shift`` +757.3 ps at
+SS, hold +7.2 ps at FF), the clock insertion check passes at SS and FF
+(latest sink 484.8 ps, skew 92.9 ps at SS and 62.5 ps at FF), and::
+
+  flat budgets: PASS, 0 placements over budget, 0 missing or unknown rows, 64 interface checks (func and shift at SS and FF, four slices each)
+  VT FLAT CHECK PASS: 0 failures
+
+The rest of the run passed on the swapped levels: the four-state
+simulation of the RTL and of both swapped netlists (``XSIM PASS``, three
+runs each), the slice port checker (``SLICE PORTS PASS``), the scan flush
+at both levels (``SCAN PASS``, 4 and 20 chains, lengths as before), the own
+checks (SLVT 5.3% in the slice, 1.8% in the spine, 4.8% over the engine;
+feed points; floorplan and scan at both levels) and the hand-off views of
+both levels (10 files and a manifest each, copied to ``runs/handoff/``).
+
+Against the README's figures of release 1.2, which came from the
+development runs (``slice-lkg-1``, ``engine-lkg-4``, ``signoff-slice-17``
+to ``-19``, ``signoff-engine-21`` and ``-22``, ``flat-routed-16``), this run
+gives every figure again:
+
+==================================== ================ ================
+figure                               development      ``release-8``
+==================================== ================ ================
+slice leakage / power at SS          0.759 / 9.998 mW 0.759 / 9.998 mW
+slice setup at SS / hold at FF       +15.18 / +4.85   +15.18 / +4.85
+spine leakage at SS                  0.168 mW         0.168 mW
+engine power with four slices        44.88 mW         44.88 mW
+engine setup at SS / hold at FF      +48.35 / +10.33  +48.35 / +10.33
+engine IR drop                       0.95%            0.95%
+flat ``func`` setup at SS / hold FF  +16.5 / +7.2 ps  +16.5 / +7.2 ps
+core-clock skew, SS / FF             92.9 / 62.5 ps   92.9 / 62.5 ps
+budget check, least margin           64 of 64, 2.4 ps 64 of 64, 2.4 ps
+cells resized, slice / spine         6,839 / 3,627    6,839 / 3,627
+SLVT share, slice / spine / both     5.3 / 1.8 / 4.8% 5.3 / 1.8 / 4.8%
+==================================== ================ ================
+
+Nothing in the README's release 1.2 figures changes; the README now names
+this run and its commit as release 1.2.
+
+``make build-compare`` fails on a bad input: with the swap table missing
+on one side (``MISSING``, status 1), with one bit of a GDS flipped outside
+its date records (``DIFFERENT``), with a SPEF whose capacitances were
+changed (``DIFFERENT``), and with a folder missing (status 2); it passed on
+the unchanged files in each case.

@@ -50,6 +50,11 @@ run                          level  stage        WNS (ps)  TNS (ps) hold    over
 ``engine-lkg-2`` (i)         engine leakage ECO  +48.4 (i) not run  +10.3   none       not run 200.556 x 401.76       14,796
 ``engine-lkg-3`` (i)         engine leakage ECO  +48.4 (i) not run  +10.3   none       not run 200.556 x 401.76       14,796
 ``engine-lkg-4`` (i)         engine leakage ECO  +48.4     0        +10.3   none       0       200.556 x 401.76       14,796
+``slice-final-11`` (j)       slice  routed, ECO3 +15.2     0        +4.8    none       0       85.266 x 196.56        22,931
+``engine-final-13`` (j)      engine routed, ECO3 +49.2     0        +10.3   none       0       200.556 x 401.76       14,779
+``engine-eco-6`` (j)         engine scan ECO     +49.8     0        +10.3   none       0       200.556 x 401.76       14,796
+``slice-lkg-2`` (j)          slice  leakage ECO  +15.2     0        +4.8    none       0       85.266 x 196.56        22,931
+``engine-lkg-5`` (j)         engine leakage ECO  +48.4     0        +10.3   none       0       200.556 x 401.76       14,796
 ============================ ====== ============ ========= ======== ======= ========== ======= ====================== ======
 
 Inputs of each run:
@@ -198,6 +203,18 @@ spare.
   Sign-off: ``signoff-slice-17`` (``--record``) and ``signoff-slice-18``
   (``--release``) of ``slice-lkg-1``, ``signoff-slice-19`` (``--release``, with ``build`` a link inside the checkout, so that the run records the GDS that the engine's ``levels`` check matches), ``signoff-engine-20`` (``--record``, ``engine-lkg-4``, failed ``levels`` alone, from a build outside the checkout), ``signoff-engine-21`` (``--record``) and ``signoff-engine-22`` (``--release``) of ``engine-lkg-4``; flat timing
   ``flat-routed-13`` to ``-16`` (``leakage_eco.rst``).
+- ``slice-final-11``, ``engine-final-13``, ``engine-eco-6``, ``slice-lkg-2``
+  and ``engine-lkg-5`` (j): the release run ``release-8`` (commit
+  ``978d31f``, clean checkout, 8 threads, ``release.rst``). Release 1.1's
+  three databases are bit for bit ``release-7``'s ``slice-final-10``,
+  ``engine-final-12`` and ``engine-eco-5``, and the two leakage ECOs bit for
+  bit ``slice-lkg-1`` and ``engine-lkg-4`` (``make build-compare``; a SPEF's
+  and a GDS's dates aside). Figures from the sign-off runs of the same
+  databases: ``signoff-slice-16`` and ``signoff-engine-19`` for release
+  1.1's; ``signoff-slice-20`` and ``signoff-engine-23`` (``--record``, in
+  the run) and ``signoff-slice-21`` and ``signoff-engine-24``
+  (``--release``, on the run's build) for release 1.2's. Flat timing
+  ``flat-routed-17``.
 
 The routed runs' figures are ``signoff``'s, with propagated clocks and
 extracted parasitics, worst over both modes (hold at FF); their inputs and

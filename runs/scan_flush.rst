@@ -42,6 +42,9 @@ In release 1.1's release run ``release-7`` (commit ``0c2d870``), on
 now pass through SLVT BUFx12f buffers and, at the south slices, one to
 three delay cells: ``SCAN PASS`` again on all 4 and all 20 chains, with the
 same lengths and delays.
+In release 1.2's release run ``release-8`` (commit ``978d31f``), on the
+swapped levels ``slice-lkg-2`` and ``engine-lkg-5``: ``SCAN PASS`` on all 4
+and all 20 chains, with the same lengths and delays.
 
 Every traced chain matched its report flop for flop, every scan flop was on a
 chain (2,871 in the slice, 3,408 in the spine), and the ten flops without scan

@@ -17,22 +17,26 @@ final report. The routed engine of run `engine-final-11` is in
 strip and its routing down the middle, the M7 to M9 supply mesh across;
 release 1.1's scan port ECO changes 53 of its cells and 77 of its nets.
 
-**Release 1.2 is not declared yet.** Its scripts, make targets and sign-off
-configurations are in commit `990fe0b`: a scripted ECO on each routed level
-that swaps data-path cells to a higher threshold voltage of the same
-footprint where the timing does not need the fast cell
-(`scripts/vt_swap.tcl`, record `runs/leakage_eco.rst`), with no cell added,
-removed or moved and no wire changed. On release 1.1's databases, in the
-development runs `slice-lkg-1` and `engine-lkg-4`, both levels give
-**SIGNOFF PASS** in both modes under their own configurations with a
-`[frozen]` table and the leakage goals, and again with the release bars
-(slice `signoff-slice-17` to `-19`, engine `signoff-engine-21` and `-22`). The slice leaks 0.759 mW
-against release 1.1's 1.083 (goal 0.86), the spine 0.168 mW against
-0.344 (goal 0.275), and the engine's power at SS is 44.88 mW against
-48.08. Flat timing, the clock insertion check, the budget check and the
-flat floor of every swap pass on both swapped levels (`flat-routed-16`). What is
-missing for the release is `make signoff` from a clean checkout of the
-release commit; until it has run, release 1.1 stands.
+**Release 1.2 is commit `978d31f`.** It is release 1.1 with one change,
+a scripted ECO on each routed level that swaps data-path cells to a higher
+threshold voltage of the same footprint where the timing does not need the
+fast cell (`scripts/vt_swap.tcl`, record `runs/leakage_eco.rst`), with no
+cell added, removed or moved and no wire changed. `make signoff` from a
+clean checkout of it, with `build` a link inside the checkout to an empty
+folder (run `release-8`, `runs/release.rst`, 5 h 35 min, status 0),
+rebuilt release 1.1's databases bit for bit, applied both leakage ECOs
+(`slice-lkg-2`, `engine-lkg-5`, bit for bit the development runs
+`slice-lkg-1` and `engine-lkg-4`, the dates inside the GDS and SPEF files
+aside) and gives **SIGNOFF PASS** in both
+modes for the swapped slice (`signoff-slice-20`) and the swapped engine
+(`signoff-engine-23`), each under its own configuration with a `[frozen]`
+table and the leakage goals, and again with the release bars on the same
+databases (`signoff-slice-21`, `signoff-engine-24`). The slice leaks
+0.759 mW against release 1.1's 1.083 (goal 0.86), the spine 0.168 mW
+against 0.344 (goal 0.275), and the engine's power at SS is 44.88 mW
+against 48.08. Flat timing, the clock insertion check, the budget check
+and the flat floor of every swap pass on both swapped levels
+(`flat-routed-17`). Nothing is pending: `signoff/pending` is empty.
 
 **Release 1.1 is commit `0c2d870`.** It is release 1.0 with one change, a
 scripted ECO on the engine's routed database that brings the scan runs
@@ -49,7 +53,7 @@ databases (`signoff-slice-15`, release 1.0's run on this slice, and
 for bit). Flat timing across both levels, the clock insertion
 check and the budget check pass at SS and FF (`flat-routed-12`: `func`
 setup +16.5 ps at SS, hold +7.2 ps at FF; all 64 interface checks of the
-budget check). Nothing is pending: `signoff/pending` is empty.
+budget check).
 
 **Release 1.0 is commit `5fc8b4d`** (run `release-6`, 5 h 2 min): the slice
 `slice-final-9` (`signoff-slice-14`, `signoff-slice-15`) and the engine
@@ -71,7 +75,11 @@ spine strip and a 4.32 um channel between the slice pairs. Each figure below
 names its run; `runs/runs.rst` gives each run's commit and inputs,
 `runs/layout.rst` its layout record and `runs/release.rst` the release runs.
 
-- **Release 1.2, development runs** (not a release run; `runs/leakage_eco.rst`):
+- **Release 1.2** (run `release-8`, commit `978d31f`: slice `slice-lkg-2`
+  with `signoff-slice-20` and `-21`, engine `engine-lkg-5` with
+  `signoff-engine-23` and `-24`, flat timing `flat-routed-17`; every
+  database, figure and flat table as in the development runs below, which
+  the figures name; `runs/release.rst`, `runs/leakage_eco.rst`):
   the slice `slice-lkg-1`, release 1.1's `slice-final-10` through the
   leakage ECO, **SIGNOFF PASS** in both modes under
   `signoff/oqe_slice_lkg.toml` (29 checks in `signoff-slice-17`, 30 with the
@@ -190,10 +198,18 @@ database in both.
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | |
 
-Release 1.2's development runs against release 1.1, with the targets of
-the leakage ECO: slice `slice-lkg-1` (`signoff-slice-17` to `-19`),
-engine `engine-lkg-4` (`signoff-engine-21`, and `signoff-engine-22` with the release bars), flat timing `flat-routed-16`, own
-checks on the same databases (`runs/leakage_eco.rst`).
+Release 1.2 against release 1.1, with the targets of the leakage ECO:
+slice `slice-lkg-1` (`signoff-slice-17` to `-19`), engine `engine-lkg-4`
+(`signoff-engine-21`, and `signoff-engine-22` with the release bars), flat
+timing `flat-routed-16`, own checks on the same databases
+(`runs/leakage_eco.rst`); the release run `release-8` gave the same
+databases and every figure again (`slice-lkg-2`, `engine-lkg-5`,
+`signoff-slice-20` and `-21`, `signoff-engine-23` and `-24`,
+`flat-routed-17`; `runs/release.rst`). The table above is release 1.1's;
+of its figures, release 1.2 keeps the outline, the cell counts, the clock
+figures, the coverage and the bench figures, and changes those in this
+table; its slews are judged by the sign-off's `electrical` check and not
+restated here.
 
 | figure | target | slice 1.1 | slice 1.2 | engine 1.1 | engine 1.2 | flat 1.1 | flat 1.2 |
 |---|---|---|---|---|---|---|---|
@@ -237,20 +253,18 @@ Closed:
   slice's own ports (`make slice-ports`);
 - the budget table of the slice's interfaces with the worst placement and
   the flat slack of release 1.1 (constraints document, section "Revision
-  from flat timing").
-
-- release 1.2's leakage ECOs on both levels, each with its own sign-off
+  from flat timing");
+- release 1.2: the leakage ECOs on both levels, each with its own sign-off
   configuration, `[frozen]` table and leakage goals, SIGNOFF PASS in both
-  modes and with the release bars in development runs, with flat timing,
-  the clock insertion check, the budget check and the flat floor of the
-  swaps passing (`runs/leakage_eco.rst`); the budget check now also fails
-  where a table lacks a slice or an interface of the slice's constraint
-  set.
+  modes and with the release bars, with flat timing, the clock insertion
+  check, the budget check and the flat floor of the swaps passing
+  (`runs/leakage_eco.rst`); the budget check now also fails where a table
+  lacks a slice or an interface of the slice's constraint set; `make
+  signoff` from a clean checkout of commit `978d31f` (`release-8`), its
+  databases compared file by file with the development runs' and release
+  1.1's (`make build-compare`).
 
-Open: `make signoff` from a clean checkout of release 1.2's commit has not
-been run, so release 1.2 is not declared; its figures above come from
-development runs on release 1.1's databases in a kept build. Known
-weaknesses:
+Open: nothing is pending. Known weaknesses:
 - the leakage ECO is greedy, one cell at a time in order of slack, and not
   an optimum; it keeps every register and latch and the whole clock tree
   at their threshold voltages (the registers' clock pins load the tree),
@@ -279,6 +293,16 @@ weaknesses:
 - a sign-off run that reads a build outside the checkout records no hash
   of the GDS, and the engine's check `levels` then finds no slice run for
   it (`signoff-engine-20`): `build` must be a link inside the checkout;
+- the engine's SS timing view is not the same byte for byte from one run
+  to the next: `release-8` wrote the two `setup_rising` groups of
+  `core_rst_n` and of `ring_rst_n`, one for each clock, in the other order
+  than the development run did (same lines when sorted), so its checksum
+  in the hand-off manifest changes while its content does not; the timer
+  chooses that order;
+- the release bars of `release-8` ran on its build beside the run's own
+  sign-offs, from the same checkout but not as a make target, and without
+  the lock beside the checkout, so `lock` was not applicable in them (CI
+  runs the lock check);
 - three mutants survive signoff's mutant check; the slice port checker,
   which runs beside signoff, catches two of them in scratch runs, and one
   (survivor 107, `request_armed` through a core reset) is shown unreachable
@@ -326,19 +350,20 @@ Each check below is a script of the project, seen to fail once on a bad input
 
 | check | command | record | result |
 |---|---|---|---|
-| scan shift simulation through every chain | `make scan-flush-slice`, `make scan-flush-engine` | `runs/scan_flush.rst` | `slice-final-10`: 4 chains of 476, 798, 798, 799 flops with 89 lockup latches pass; `engine-eco-5`: all 20 chains pass, 227 lockup latches in the spine (`release-7`) |
-| four-state reset simulation (Icarus) | `make xsim` (in CI), `make xsim-slice-final`, `make xsim-engine-final` | `runs/four_state.rst` | RTL and the final netlists of `slice-final-10` and `engine-eco-5`: three runs pass at each (`release-7`) |
-| slice port rules on every bench run | `make slice-ports` (in CI) | `runs/bench_resets.rst`, `runs/mutants.rst` | 12 runs, 4 slices, no violation (`release-7`) |
-| flat timing, both levels, both modes, SS and FF | `make -j4 flat-timing` | `runs/flat_timing.rst` | PASS in all four sessions (`flat-routed-12`): `func` setup +16.5 ps at SS, hold +7.2 ps at FF |
-| slice budgets in every placement, both modes, SS and FF | `make flat-budgets` | `runs/scan_eco.rst` (fails on `flat-routed-8`, 8 placements over budget), `runs/leakage_eco.rst` (fails on a table without one slice's rows, 16 rows missing; fails on `flat-routed-13` and `-14`) | PASS, 64 interface checks (`flat-routed-12`; release 1.2 `flat-routed-16`) |
-| flat floor of every leakage swap, both levels, both modes at SS | `make vt-flat-check` | `runs/leakage_eco.rst` (fails on a table with one swapped cell's slack set to 12 ps) | PASS (`flat-routed-16`) |
+| scan shift simulation through every chain | `make scan-flush-slice`, `make scan-flush-engine` | `runs/scan_flush.rst` | `slice-lkg-2`: 4 chains of 476, 798, 798, 799 flops with 89 lockup latches pass; `engine-lkg-5`: all 20 chains pass, 227 lockup latches in the spine (`release-8`; the same on release 1.1's `slice-final-10` and `engine-eco-5` in `release-7`) |
+| four-state reset simulation (Icarus) | `make xsim` (in CI), `make xsim-slice-final`, `make xsim-engine-final` | `runs/four_state.rst` | RTL and the swapped netlists of `slice-lkg-2` and `engine-lkg-5`: three runs pass at each (`release-8`; release 1.1's in `release-7`) |
+| slice port rules on every bench run | `make slice-ports` (in CI) | `runs/bench_resets.rst`, `runs/mutants.rst` | 12 runs, 4 slices, no violation (`release-8`) |
+| flat timing, both levels, both modes, SS and FF | `make -j4 flat-timing` | `runs/flat_timing.rst` | PASS in all four sessions (`flat-routed-17`, release 1.2; `flat-routed-12`, release 1.1): `func` setup +16.5 ps at SS, hold +7.2 ps at FF in both |
+| slice budgets in every placement, both modes, SS and FF | `make flat-budgets` | `runs/scan_eco.rst` (fails on `flat-routed-8`, 8 placements over budget), `runs/leakage_eco.rst` (fails on a table without one slice's rows, 16 rows missing; fails on `flat-routed-13` and `-14`) | PASS, 64 interface checks (release 1.2 `flat-routed-17`, least margin 2.4 ps; release 1.1 `flat-routed-12`) |
+| flat floor of every leakage swap, both levels, both modes at SS | `make vt-flat-check` | `runs/leakage_eco.rst` (fails on a table with one swapped cell's slack set to 12 ps) | PASS (`flat-routed-17`) |
 | footprints of threshold-voltage twins | `make vt-footprint-test` (in CI) | `runs/leakage_eco.rst` | six pairs answered as known: three twins alike, three other pairs differ |
-| clock insertion 595 ps and skew 100 ps, both levels | `make clock-insertion` | `runs/flat_timing.rst`, `runs/clock_tree.rst` | PASS (`flat-routed-12`): latest sink 484.8 ps, skew 92.9 ps at SS and 62.5 ps at FF |
-| SLVT share, each level and together | `make slvt-share` | `runs/own_checks.rst` | slice 24.1%, spine 12.3%, together 22.5% (`release-7`) |
-| slice feed points against the engine's via stacks | `make feed-points` | `runs/own_checks.rst` | 288 of 288 per net in all four slices (`release-7`) |
-| utilization, channel, floorplan and scan | `make final-floorplan`, `make slice-check` | `runs/own_checks.rst`, `runs/ci_checks.rst` | slice 58.0%, chains as above; engine channel 4.32 um, 20 chains (`release-7`) |
+| clock insertion 595 ps and skew 100 ps, both levels | `make clock-insertion` | `runs/flat_timing.rst`, `runs/clock_tree.rst` | PASS (`flat-routed-17`, and `flat-routed-12` for release 1.1): latest sink 484.8 ps, skew 92.9 ps at SS and 62.5 ps at FF |
+| SLVT share, each level and together | `make slvt-share` | `runs/own_checks.rst` | release 1.2: slice 5.3%, spine 1.8%, together 4.8% (`release-8`); release 1.1: 24.1%, 12.3%, 22.5% (`release-7`) |
+| slice feed points against the engine's via stacks | `make feed-points` | `runs/own_checks.rst` | 288 of 288 per net in all four slices (`release-8`) |
+| utilization, channel, floorplan and scan | `make final-floorplan`, `make slice-check` | `runs/own_checks.rst`, `runs/ci_checks.rst` | slice 58.0%, chains as above; engine channel 4.32 um, 20 chains (`release-8`) |
 | SRAM clock lead and hold buffers | `reports/.../sram_clock_taps.rpt`, `scripts/hold_buffers.py` | `runs/layout.rst` | `slice-final-10` (bit for bit `slice-final-9`): leads 28.4 (below 40), 53.1, 45.3, 52.0 ps; 1,409 hold buffers, none on an SRAM input |
 | query latency | bench `+test=latency` | `runs/bench_first.rst` | 10 cycles |
+| a build's release databases against another build's, file by file, dates aside | `make build-compare REF_BUILD=FOLDER` | `runs/release.rst` (fails on a missing swap table, a GDS with one bit flipped, a SPEF with changed capacitances, a missing folder) | `release-8` against `release-7`: release 1.1's 25 files the same; against the development runs: 24 of 26 the same, the other two explained there |
 
 ## Using the repository
 
@@ -358,6 +383,7 @@ and time, and Python 3 with pytest (`.ci/run` installs what is missing).
 | `make slice-leakage`, `make slice-leakage-abstract`, `make engine-leakage` | release 1.2's leakage ECOs (`scripts/vt_swap.tcl`) on copies of release 1.1's final slice and ECO engine, in the flow variant `leakage`, one session for each step, mode and corner, with the flow's final report and merge after each; the slice's views of one corner a session; results in `build/oqe_slice_lkg/` and `build/oqe_engine_lkg/final/`, with the swaps in `vt_swaps.tsv`; the engine's ECO reads flat timing's slack of each cell and each slice pin's budget margin (`make flat-cells` on the swapped slice and release 1.1's engine, into `build/flat_leakage_start`); `SLICE_LKG_AFTER=` and `ENGINE_LKG_AFTER=` start them on the databases already in the build |
 | `make vt-flat-check`, `make vt-footprint-test` | the flat floor of every swap of both leakage ECOs, read from `make flat-cells` on both swapped levels; the footprint comparison of the leakage ECO against pairs whose answer is known (in `make test`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of both levels with manifests, in `build/handoff/` |
+| `make build-compare REF_BUILD=FOLDER` | compares the release databases, netlists, SPEF, views and swap tables of `build/` with another build's, file by file, a SPEF's and a GDS's dates aside (`scripts/build_compare.py`); fails on any file that differs or is missing on one side |
 | `make commit-dates` | gives a checkout laid anew over a kept build its commits' dates, so that only changed stages run again |
 | `make engine-power-sources` | the supply feed points of both levels, written into `signoff/*.power.toml` |
 | `signoff run signoff/oqe_slice_lkg.toml`, then `signoff/oqe_engine_lkg.toml` | sign-off of release 1.2's slice and engine; `signoff/oqe_slice.toml` and `signoff/oqe_engine_eco.toml` for release 1.1's, `signoff/oqe_engine.toml` for release 1.0's engine; the slice's configurations include `signoff/oqe_slice.common.toml`, the engine's `signoff/oqe_engine.common.toml` |
