@@ -1,3 +1,20 @@
+# SPEED GRADE
+# GRADE=1150 selects the 1.15 GHz grade (flow/g1150/grade.mk): its own design
+# files, constraints, flow and sign-off configurations and build folder.
+# Without it every target builds the 1.06 GHz releases as before.
+GRADE ?=
+ifeq ($(GRADE),1150)
+include flow/g1150/grade.mk
+else ifneq ($(GRADE),)
+$(error GRADE is 1150 or empty, not $(GRADE))
+endif
+FLOW_CONFIGS ?= flow
+CONSTRAINTS ?= constraints
+SLICE_TOML ?= signoff/oqe_slice.toml
+ENGINE_TOML ?= signoff/oqe_engine.toml
+SLICE_POWER_TOML ?= signoff/oqe_slice.power.toml
+ENGINE_POWER_TOML ?= signoff/oqe_engine.power.toml
+
 FLOW_HOME ?= /opt/orfs/flow
 OQE_BUILD ?= $(CURDIR)/build
 OPENROAD ?= openroad
@@ -22,9 +39,9 @@ ENGINE_RESULTS := $(ENGINE_WORK)/results/asap7/oqe_engine/base
 # One flow run for each level, each in its own folder. The flow reads its
 # copy of the SDC from the results folder, so the files that the SDC sources
 # beside itself are copied there too.
-orfs = mkdir -p $(1)/results/asap7/$(2)/base && cp -p $(CURDIR)/constraints/*.sdc $(1)/results/asap7/$(2)/base/ && \
+orfs = mkdir -p $(1)/results/asap7/$(2)/base && cp -p $(CURDIR)/$(CONSTRAINTS)/*.sdc $(1)/results/asap7/$(2)/base/ && \
   $(MAKE) -j1 --no-print-directory -C $(1) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(1) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIGS)/$(2)/config.mk WORK_HOME=$(1) NUM_CORES=$(NUM_CORES) \
   'DONT_USE_CELLS=$(DONT_USE)' SDC_FILE=$(3)
 SLICE_FLOW = $(call orfs,$(SLICE_WORK),oqe_slice,$(SLICE_SDC))
 # Set before any rule takes ENGINE_FLOW: the routed ECO's rules expand it
@@ -127,7 +144,7 @@ $(SLICE_RESULTS)/abstract.done: $(SLICE_RESULTS)/6_final.odb scripts/write_abstr
 
 slice-check: slice-place
 	$(OPENROAD) -python -exit scripts/check_floorplan.py oqe_slice \
-	  $(SLICE_RESULTS)/3_place.odb flow/oqe_slice/config.mk
+	  $(SLICE_RESULTS)/3_place.odb $(FLOW_CONFIGS)/oqe_slice/config.mk
 	$(OPENROAD) -python -exit scripts/cell_count.py $(SLICE_RESULTS)/3_place.odb
 
 # ENGINE
@@ -183,9 +200,9 @@ engine-place: engine-floorplan
 # the engine's at its M9 feed points. Both files are committed.
 engine-power-sources: engine-floorplan
 	$(OPENROAD) -python -exit scripts/power_sources.py $(ENGINE_RESULTS)/2_floorplan.odb \
-	  signoff/oqe_slice.power.toml
+	  $(SLICE_POWER_TOML)
 	$(OPENROAD) -python -exit scripts/engine_power_sources.py $(ENGINE_RESULTS)/2_floorplan.odb \
-	  signoff/oqe_engine.power.toml
+	  $(ENGINE_POWER_TOML)
 
 engine-cts: engine-place
 	$(ENGINE_FLOW) cts
@@ -357,12 +374,28 @@ engine-leakage-views-check:
 
 engine-check: engine-place
 	$(OPENROAD) -python -exit scripts/check_floorplan.py oqe_engine \
-	  $(ENGINE_RESULTS)/3_place.odb flow/oqe_engine/config.mk
+	  $(ENGINE_RESULTS)/3_place.odb $(FLOW_CONFIGS)/oqe_engine/config.mk
 
 # PLACED TIMING
 timing: slice-place engine-place
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
 	$(ENGINE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
+
+# FLAT TIMING ON PLACEMENT
+# Both placed levels, each exported with placement parasitics, timed flat
+# with ideal clocks at SS in both modes.
+FLAT_PLACED_BUILD ?= $(OQE_BUILD)/flat_placed
+flat_placed_export = $(MAKE) --no-print-directory flat-export FLAT_EXPORT_DB=$(1) FLAT_EXPORT_SDC=$(basename $(1)).sdc \
+  FLAT_EXPORT_OUT=$(FLAT_PLACED_BUILD)/export_$(2) FLAT_SLICE_LIB=$(SLICE_VIEWS)/oqe_slice_SS.lib
+.PHONY: flat-placed
+flat-placed: slice-place engine-place
+	$(call flat_placed_export,$(SLICE_RESULTS)/3_place.odb,slice)
+	$(call flat_placed_export,$(ENGINE_RESULTS)/3_place.odb,engine)
+	$(MAKE) --no-print-directory -k -j2 flat-timing-func_SS flat-timing-shift_SS FLAT_BUILD=$(FLAT_PLACED_BUILD) \
+	  FLAT_SLICE_NETLIST=$(FLAT_PLACED_BUILD)/export_slice/oqe_slice.v \
+	  FLAT_SLICE_SPEF=$(FLAT_PLACED_BUILD)/export_slice/oqe_slice.spef \
+	  FLAT_ENGINE_NETLIST=$(FLAT_PLACED_BUILD)/export_engine/oqe_engine.v \
+	  FLAT_ENGINE_SPEF=$(FLAT_PLACED_BUILD)/export_engine/oqe_engine.spef FLAT_EXTRA_TCL=scripts/ideal_clocks.tcl
 
 # PICTURES
 # OpenROAD's GUI has no image writer here, so KLayout draws each placed level
@@ -403,7 +436,7 @@ define FLOW_CHECKS
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks \
 	  CHECK_DB=3_3_place_gp.odb CHECK_LEGAL_DB=3_3_place_gp_legal.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py oqe_slice \
-	  $(SLICE_RESULTS)/3_3_place_gp_legal.odb flow/oqe_slice/config.mk
+	  $(SLICE_RESULTS)/3_3_place_gp_legal.odb $(FLOW_CONFIGS)/oqe_slice/config.mk
 endef
 
 ci-flow:
@@ -416,10 +449,10 @@ flow-checks:
 early: slice-early engine-early
 
 slice-early: ci-flow
-	$(SIGNOFF) run signoff/oqe_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run $(SLICE_TOML) --early $(SLICE_RESULTS)/3_3_place_gp.odb
 
 engine-early: engine-netlist
-	$(SIGNOFF) run signoff/oqe_engine.toml --early $(ENGINE_RESULTS)/1_2_yosys.v
+	$(SIGNOFF) run $(ENGINE_TOML) --early $(ENGINE_RESULTS)/1_2_yosys.v
 
 # Each part is a target of its own, so 'make -k test' reports all of them,
 # and 'make -j' runs the benches beside the flow. The engine's run also draws
@@ -427,7 +460,8 @@ engine-early: engine-netlist
 BENCH_CORES ?= 4
 MUTANT_CORES ?= 6
 
-test: slice-bench engine-bench model-test early xsim slice-ports vt-footprint-test
+TEST_TARGETS ?= slice-bench engine-bench model-test early xsim slice-ports vt-footprint-test
+test: $(TEST_TARGETS)
 
 # The leakage ECO's footprint comparison against pairs whose answer is known
 .PHONY: vt-footprint-test
@@ -435,10 +469,10 @@ vt-footprint-test:
 	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_splash -exit tests/vt_footprint/selftest.tcl
 
 slice-bench:
-	$(SIGNOFF) run signoff/oqe_slice.toml --only lock,design,bench,coverage -j $(BENCH_CORES)
+	$(SIGNOFF) run $(SLICE_TOML) --only lock,design,bench,coverage -j $(BENCH_CORES)
 
 engine-bench:
-	$(SIGNOFF) run signoff/oqe_engine.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES)
+	$(SIGNOFF) run $(ENGINE_TOML) --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES)
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -483,7 +517,7 @@ RELEASE_TOML_ENGINE ?= signoff/oqe_engine.toml
 FLAT_BUILD ?= $(OQE_BUILD)/flat_1.0
 SCAN_BUILD ?= $(OQE_BUILD)/dft_1.0
 HANDOFF ?= $(OQE_BUILD)/handoff_1.0
-else
+else ifneq ($(RELEASE),1150)
 $(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 VIEWS_CHECK ?= engine-views-check
@@ -524,8 +558,9 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff signoff-slice signoff-engine signoff-slice-1.2 signoff-engine-1.2 signoff-engine-1.0 flat-checks
-signoff: signoff-slice-1.2 signoff-engine-1.2 flat-checks scan-flush-slice scan-flush-engine xsim xsim-slice-final \
-  xsim-engine-final slice-ports own-checks handoff
+SIGNOFF_TARGETS ?= signoff-slice-1.2 signoff-engine-1.2 flat-checks scan-flush-slice scan-flush-engine xsim \
+  xsim-slice-final xsim-engine-final slice-ports own-checks handoff
+signoff: $(SIGNOFF_TARGETS)
 
 # Release 1.2's levels, the leakage ECOs'
 signoff-slice-1.2: slice-leakage-abstract

@@ -1,4 +1,5 @@
 OPENROAD ?= openroad
+FLOW_CONFIGS ?= flow
 
 # FINAL DATABASES
 FINAL_SLICE_DB ?= $(OQE_BUILD)/oqe_slice/final/6_final.odb
@@ -18,5 +19,5 @@ feed-points: $(FINAL_AFTER)
 	$(OPENROAD) -python -exit scripts/feed_points.py $(FINAL_ENGINE_DB) $(FINAL_SLICE_DB) $(SLICE_SIGNOFF_CONFIG)
 
 final-floorplan: $(FINAL_AFTER)
-	$(OPENROAD) -python -exit scripts/check_floorplan.py oqe_slice $(FINAL_SLICE_DB) flow/oqe_slice/config.mk
-	$(OPENROAD) -python -exit scripts/check_floorplan.py oqe_engine $(FINAL_ENGINE_DB) flow/oqe_engine/config.mk
+	$(OPENROAD) -python -exit scripts/check_floorplan.py oqe_slice $(FINAL_SLICE_DB) $(FLOW_CONFIGS)/oqe_slice/config.mk
+	$(OPENROAD) -python -exit scripts/check_floorplan.py oqe_engine $(FINAL_ENGINE_DB) $(FLOW_CONFIGS)/oqe_engine/config.mk

@@ -6,6 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 STA ?= sta
 PYTHON ?= python3
 FLAT_BUILD ?= $(OQE_BUILD)/flat
+# The constraints' folder, the speed grade's own with GRADE=1150
+CONSTRAINTS ?= constraints
 FLAT_THREADS ?= 1
 FLAT_SLICE_FINAL ?= $(OQE_BUILD)/oqe_slice/final
 FLAT_ENGINE_FINAL ?= $(OQE_BUILD)/oqe_engine/final
@@ -31,7 +33,7 @@ CLOCK_INSERTION_TARGETS := clock-insertion-SS clock-insertion-FF
 # The log keeps the whole session, and only the verdict and figures are
 # printed.
 flat_session = mkdir -p $(FLAT_BUILD)/$(3) && \
-  FLOW_HOME=$(FLOW_HOME) FLAT_PROJECT=$(CURDIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_BUILD)/$(3) \
+  FLOW_HOME=$(FLOW_HOME) FLAT_PROJECT=$(CURDIR) FLAT_CONSTRAINTS=$(CONSTRAINTS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_BUILD)/$(3) \
   FLAT_ENGINE_NETLIST=$(abspath $(FLAT_ENGINE_NETLIST)) FLAT_SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) \
   FLAT_ENGINE_SPEF=$(abspath $(FLAT_ENGINE_SPEF)) FLAT_SLICE_SPEF=$(abspath $(FLAT_SLICE_SPEF)) \
   FLAT_INSERTION_LIMIT_PS=$(FLAT_INSERTION_LIMIT_PS) FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \

@@ -56,7 +56,7 @@ $sdc_interp eval {
 }
 $sdc_interp alias set_input_delay record_delay in
 $sdc_interp alias set_output_delay record_delay out
-set slice_sdc $::env(FLAT_PROJECT)/constraints/oqe_slice.$mode.sdc
+set slice_sdc $::env(FLAT_PROJECT)/$::env(FLAT_CONSTRAINTS)/oqe_slice.$mode.sdc
 set channel [open $slice_sdc]
 $sdc_interp eval [read $channel]
 close $channel

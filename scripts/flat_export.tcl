@@ -1,7 +1,7 @@
-# ENGINE NETLIST AND ESTIMATED PARASITICS BEFORE DETAILED ROUTING
-# Writes the engine's netlist and a placement-estimated SPEF from an unrouted
-# database (the global route), so that flat timing can run before the engine
-# is routed. Clock wires are estimated on M5, as the flow's clock tree
+# NETLIST AND ESTIMATED PARASITICS BEFORE DETAILED ROUTING
+# Writes a level's netlist and a placement-estimated SPEF, named after the
+# level, from an unrouted database (placement or the global route), so that
+# flat timing can run before the level is routed. Clock wires are estimated on M5, as the flow's clock tree
 # assumed (scripts/pre_cts.tcl); signal wires take the platform's figures.
 # Inputs: FLAT_EXPORT_DB, FLAT_EXPORT_SDC, FLAT_EXPORT_OUT (a folder),
 # FLAT_SLICE_LIB (the slice's slow view), FLOW_HOME.
@@ -25,7 +25,7 @@ source [file join [file dirname [info script]] upper_layer_rc.tcl]
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_EXPORT_SDC)
-estimate_parasitics -placement -spef_file $out/oqe_engine.spef
+estimate_parasitics -placement -spef_file $out/[[ord::get_db_block] getName].spef
 # Physical-only cells (taps, fill) have no timing and are left out.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -37,5 +37,6 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $out/oqe_engine.v
-puts "flat export: $out/oqe_engine.v and oqe_engine.spef, [llength $physical] physical-only masters left out"
+set name [[ord::get_db_block] getName]
+write_verilog -remove_cells $physical $out/$name.v
+puts "flat export: $out/$name.v and $name.spef, [llength $physical] physical-only masters left out"

@@ -75,7 +75,7 @@ read_parasitics
 set ::clock_tree_built 1
 set here [pwd]
 cd $::env(FLAT_PROJECT)
-source constraints/oqe_engine.$mode.sdc
+source $::env(FLAT_CONSTRAINTS)/oqe_engine.$mode.sdc
 cd $here
 foreach clock [all_clocks] { set_propagated_clock $clock }
 sta::set_analysis_type_cmd on_chip_variation
@@ -119,7 +119,7 @@ foreach line [split [string trimright $annotation \n] \n] {
   dict incr listed $section
   if {$section ne "unannotated"} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} { set pin [get_ports -quiet $name] }
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} { set pin [sta::find_pin $name] }
   set loads 0
   if {$pin ne ""} {
     set edges [[lindex [$pin vertices] end] out_edge_iterator]

@@ -20,12 +20,13 @@ HANDOFF_CORES ?= 1
 # but in a flow folder of their own that reads the engine's final database.
 # The engine's flow has no typical corner, so these sessions define one
 # from the typical libraries and the slice's TT view.
+FLOW_CONFIGS ?= flow
 ENGINE_ABSTRACT_VIEWS ?= $(OQE_BUILD)/oqe_engine/views
 ENGINE_ABSTRACT_WORK ?= $(OQE_BUILD)/flow/oqe_engine_abstract
 ENGINE_ABSTRACT_RESULTS := $(ENGINE_ABSTRACT_WORK)/results/asap7/oqe_engine/base
 ENGINE_ABSTRACT_SOURCES := $(abspath $(HANDOFF_ENGINE_FINAL)/6_final.odb $(HANDOFF_ENGINE_FINAL)/6_final.spef)
 ENGINE_ABSTRACT_FLOW = $(MAKE) -j1 --no-print-directory -C $(ENGINE_ABSTRACT_WORK) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/oqe_engine/config.mk WORK_HOME=$(ENGINE_ABSTRACT_WORK) NUM_CORES=$(HANDOFF_CORES) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIGS)/oqe_engine/config.mk WORK_HOME=$(ENGINE_ABSTRACT_WORK) NUM_CORES=$(HANDOFF_CORES) \
   SLICE_VIEWS=$(abspath $(HANDOFF_SLICE_VIEWS)) \
   'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(abspath $(HANDOFF_SLICE_VIEWS))/oqe_slice_TT.lib'
 

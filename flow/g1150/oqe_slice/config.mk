@@ -1,0 +1,17 @@
+# THE SLICE OF THE 1.15 GHZ GRADE
+# The released slice's configuration with the grade's units, constraints and
+# outline; placement, clock tree, scan and power grid are the released ones.
+GRADE_SLICE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(GRADE_SLICE_FLOW)/../../oqe_slice/config.mk
+include $(GRADE_SLICE_FLOW)/../units.mk
+
+export VERILOG_FILES := $(call grade_units,$(VERILOG_FILES)) $(call grade_extras,$(VERILOG_FILES),slice)
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/g1150/oqe_slice.func.sdc
+export OQE_SDC = $(PROJECT_ROOT)/constraints/g1150/$(DESIGN_NAME).func.sdc
+export OQE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/g1150/$(DESIGN_NAME).shift.sdc
+
+# FLOORPLAN
+# Trial outline: the released one, until the grade's synthesis sizes its own.
+export DIE_AREA = 0 0 85.266 196.56
+export CORE_AREA = 1.08 1.08 84.186 195.48
+export MAX_ROUTING_LAYER = M6
