@@ -8,7 +8,7 @@
     "rtl/slice_setting_register.sv",
     "rtl/slice_ring_node.sv",
     "rtl/slice_resolve_surface.sv",
-    "rtl/slice_reproject.sv",
+    "rtl/g1150/slice_reproject.sv",
     "rtl/slice_compare.sv",
     "rtl/slice_merge.sv",
     "rtl/slice_query_surface.sv",
@@ -51,7 +51,7 @@
       "rtl/spine_pass_control.sv",
       "rtl/spine_ring_node.sv",
       "rtl/g1150/spine_late_select.sv",
-      "rtl/oqe_spine.sv",
+      "rtl/g1150/oqe_spine.sv",
       "rtl/oqe_engine.sv",
       "tb/oqe_tb_pkg.sv",
       "tb/oqe_engine_tb.sv"

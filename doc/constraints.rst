@@ -372,3 +372,91 @@ synthesized slice. The crossings check passes on the slice's netlist. On the
 engine's it passes except where that trial stitching ended the spine's ring
 chain on the first stage of a synchronizer. These runs had ideal clocks and
 no wires, so they say nothing of slack.
+
+Speed grade at 1.15 GHz
+-----------------------
+
+The grade has a constraint set of its own in ``constraints/g1150/``, selected
+by ``make GRADE=1150``. It is the released set with ``core_clk`` at 869 ps
+and these changes:
+
+- The core-to-ring and ring-to-core bounds and the engine's reset-port bound
+  in ``func`` are one core period, 869 ps. ``slice_id`` is bounded to four
+  core cycles, 3476 ps.
+- The engine's port budgets are the grade's limits, 869/943 of the released
+  ones rounded up: 434 ps for the depth inputs, 392 ps for the query inputs,
+  ``result_ready`` and the scan inputs, 346 ps for every output. The ring
+  ports and the ``shift`` budgets are unchanged.
+- The slice's set is derived again, below.
+
+The grade's slice budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrivals at the slice's inputs and the required times at its outputs do
+not scale with the period: they are set by the spine's registers and the
+wires across the spine strip, which the grade keeps. We take them from the
+grade's placed engine with ideal clocks and placement parasitics, at the
+four slice placements (``make timing``'s session with
+``scripts/placed_contexts.tcl``, run ``engine-place-g1150-r2``, the released
+slice's views). An input asks its latest arrival for ``-max`` and its
+earliest for ``-min``. An output asks the period less the engine's
+uncertainty and the required time at the pin for ``-max``, and the hold
+requirement at the pin less the hold uncertainty for ``-min``. The budget
+adds the clock term of the skew budget, the spine's register up to 50 ps
+late or early against the slice's mean (specification, section "Core clock
+tree and skew budget"), maxima rounded up and minima down to 5 ps.
+
+Placement reads wires and clocks more kindly than the routed layout. The
+released set's first routed flat timing asked up to 200 ps more on the
+crossbar (``flat-routed-1``), so where the released set asks more of an
+interface, its budget stands. The exceptions are the scan inputs, whose
+``-min`` is the engine's own arrival as in ``shift`` (0 ps, the released
+``shift`` derivation on the same floorplan), and ``xbar_in_ready``.
+``xbar_in_ready`` is a flip-flop at the slice's edge, and the released
+split of 700 ps would leave it 139 ps at 869 ps; the grade takes 640 ps,
+which leaves the slice 199 ps and the spine 590 ps after the pin, against
+the 598.7 ps that ``flat-routed-1`` asked at the released layout.
+
+Times in ps, worst of the four placements with the placement named, from
+two placements of the grade's spine (``engine-place-g1150-2`` and the one
+that ``flat-placed-g1150-2`` read, the same RTL with the slice's netlist
+changed between them). They differ by up to 88 ps on the pass-control
+inputs, so the budget takes the worse of the two; "placed + clock" is that
+worse figure with the clock term. The grade's set is revised once from its
+first routed flat timing.
+
+=================== ==== ================ ================ ================ ================ ================
+interface           dir  released set     placed asked 2   placed asked 4   placed + clock   grade's set
+=================== ==== ================ ================ ================ ================ ================
+depth               in   475 / -25        443.3 SE / 41.8  451.2 SW / 39.9  505 / -15        **505** / -25
+``depth_written``   out  400 / -60        273.8 NW / 15.8  192.1 NW / 14.2  325 / -40        400 / -60
+query               in   460 / -20        404.3 NW / 39.4  398.0 NE / 44.3  455 / -15        460 / -20
+count               out  360 / -60        248.4 NE / -1.8  253.8 NE / -2.3  305 / -55        360 / -60
+crossbar            in   455 / -15        250.7 SW / 66.2  249.0 SE / 61.9  305 / 10         455 / -15
+crossbar            out  310 / -30        228.8 SE / 27.2  238.2 SE / 29.3  290 / -25        310 / -30
+``xbar_in_ready``   out  700 / -30        388.1 SE / 65.3  395.6 SE / 57.5  450 / 5          **640** / -30
+pass control        in   340 / +10        256.1 SW / 77.1  343.9 SW / 47.8  395 / -5         **395 / -5**
+pass control        out  250 / -30        83.4 NW / -0.9   122.4 NE / -1.7  175 / -55        250 / **-55**
+ring                in   1600 / -10       380.6 SE / 25.9  375.2 SE / 25.9  435 / -25        1600 / **-25**
+ring                out  1600 / -50       582.3 NE / 0.1   575.1 NE / -0.1  635 / -55        1600 / **-55**
+``core_rst_n``      in   420 / -20        308.3 NE / 62.5  348.3 NW / 54.0  400 / 0          420 / -20
+scan                in   620 / -50        620.1 NE / 13.0  612.6 NW / 13.1  675 / -40        **675 / 0**
+scan                out  600 / -50        608.3 NW / 16.1  593.4 NW / 16.2  660 / -35        **660** / -50
+=================== ==== ================ ================ ================ ================ ================
+
+Bold figures differ from the released set. The pass-control inputs take
+the placed 395 / -5 ps. The pass-control outputs, the ring inputs and the
+ring outputs take the placed ``-min`` of -55, -25 and -55 ps, below the
+released -30, -10 and -50 ps. The ring keeps the engine's 1.6 ns split for
+``-max``. Scan chain 0 runs on ``ring_clk`` and shares the core chains'
+budgets. The ``shift`` budgets are the released ones, with the same ``-min``
+figures as ``func``.
+
+The scan ports take the full clock term of 50 ps, although they meet the
+engine's ports and no spine register: the engine's budgets count from the
+spine's mean arrival, which sits inside the slices' window but is not
+measured against each slice's mean until the first routed flat timing. The
+scan output's 660 ps leaves the chain's last flop 179 ps to the pin, so
+each chain of the grade comes back to its own ports (specification, section
+"Speed grade at 1.15 GHz"). On the grade's placed slice the scan outputs
+pass with 52.8 ps or more (``slice-place-g1150-3``).

@@ -241,3 +241,108 @@ Second round
        pass runs); frame starts dropped at the entry and at the exit during a
        core reset; ``sweep``: each reset at each cycle of
        the handshake, with the status counts checked after every round
+
+Speed grade at 1.15 GHz
+-----------------------
+
+The grade's plan (specification and constraints, sections "Speed grade at
+1.15 GHz") was reviewed once by a reviewer with no part in it, from the
+requirements and the plan. G1 to G3 were raised with the plan; V1 to V5 are
+that review's findings. Rows that name a later run are open until it has
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A period of 870 ps is 1.1494 GHz, so a path with +0.3 ps at 870 ps
+       has -0.13 ps at 1.15 GHz.
+     - medium
+     - 869 ps in the grade's limits, constraints and design files; the port
+       budgets 869/943 of the released ones, rounded up.
+     - the grade's sign-off in ``func`` at SS (first full pass, open)
+   * - G2
+     - Flat timing's worst path of releases 1.1 and 1.2, ``scan_in[2]`` into
+       ``u_slice_nw``, reads about -24.5 ps at 869 ps, 184 ps of it hold
+       buffers that the released ``func`` scan-input ``-min`` of -50 ps asks
+       for; an engine from synthesis lacks release 1.1's scan port ECO.
+     - high
+     - The grade's scan inputs take ``-min`` 0, the engine's own arrival;
+       the grade's engine meets the scan budgets in its own flow. The
+       released routed slice at 869 ps reads -109.9 ps on this class
+       (``released-869``), the grade's placed slice +98.1 ps.
+     - flat timing of the grade in both modes at SS and FF, and the grade's
+       budget check, 64 of 64 (first full pass, open)
+   * - G3
+     - A ``make signoff`` of the 1.06 GHz release alone never signs off the
+       grade, and a shared-script change that breaks the grade still ends
+       in SIGNOFF PASS.
+     - medium
+     - ``make GRADE=1150 signoff`` in a build folder of its own; CI runs the
+       released tests and the grade's side by side; the released netlists
+       and databases are compared with release-8's.
+     - CI on both grades; ``relchk-12`` (1.06 GHz synthesis byte for byte
+       release-8's); ``make build-compare`` of a fresh release 1.2 build
+       (open)
+   * - V1
+     - The scan ports take the 50 ps clock term of a spine register, which
+       they do not have; the scan output's 660 ps leaves the chain's last
+       flop 179 ps, and the trial's chain ended 190 um from its port (-23.6
+       ps at 630 ps, about -53.6 ps at 660 ps). The plan had no rule for the
+       chain's end.
+     - high
+     - The grade's chains come back to their own ports, after placement and
+       after the clock tree (``OQE_SCAN_LOOPS``, specification section
+       "Speed grade at 1.15 GHz"). The clock term stays at 50 ps until the
+       first routed flat timing measures the offset between the engine's
+       and each slice's mean; the set is revised from it.
+     - ``slice-place-g1150-3``: scan outputs +52.8 ps or more at 660 ps;
+       the grade's post-route timing and budget check (open)
+   * - V2
+     - The trial ranks path classes with ideal clocks and placement
+       parasitics, which miss the SRAM clock lead, a clock gate's early
+       clock and the routing loss; the released slice signs off at only
+       +15.2 ps at 943 ps.
+     - high
+     - The released routed levels were timed again at 869 ps with the
+       grade's constraints (``released-869``): the slice at -109.9 ps in
+       five classes (scan inputs, ``xbar_out_ready`` and the reprojection,
+       which the grade changes, ``query_valid`` into the query surface at
+       -36.7 ps, and a chain end), the engine at +4.2 ps. The query input
+       class passes placement by 101 ps and is left to the flow; the first
+       full pass decides.
+     - ``released-869`` (run record ``runs/grade_1150.rst``); the grade's
+       clock-tree and routed timing (open)
+   * - V3
+     - The first fix of the ``reset_both`` failure masked ``result_valid``
+       with the reset synchronizer's output, which falls asynchronously in
+       the middle of a cycle, a hazard for the GPU's register.
+     - medium
+     - ``result_valid`` is masked with the slices' reset register, which
+       falls at the first ``core_clk`` edge, so the port stays a register
+       output; the released engine's exposure is listed as an erratum.
+     - engine bench ``reset_both`` at 869 ps on the grade (passes); four-state
+       reset simulation of the grade
+   * - V4
+     - Nothing holds the grade's flow under the 28% SLVT cap; repair that
+       swaps the released slice's near-critical cells would reach about 28.7%.
+     - medium
+     - The SLVT share is read on every grade run (placed timing, the own
+       check on the final databases); the grade's synthesis gives 29.5% and
+       its placement 24.0%. A miss goes to the grade's pending rows.
+     - the SLVT own check of the first full pass (open)
+   * - V5
+     - The ring inputs kept ``-min`` -10 ps where the placed contexts ask
+       -25 ps, and the grade's ``shift`` SDC bounded ``slice_id`` at 3772 ps,
+       four released cycles.
+     - low
+     - Ring inputs ``-min`` -25 ps in both modes; ``slice_id`` at 3476 ps in
+       both modes.
+     - the grade's budget check in both modes at FF; early sign-off
+       ``sdc`` and ``exceptions`` checks of the grade

@@ -625,3 +625,93 @@ latest sink is at 477 ps at SS against 595 ps.
 The SLVT share counts standard cells, tie cells among them, and leaves out
 taps, fill, decap and macros; over both levels each slice counts once for
 each placement.
+
+Speed grade at 1.15 GHz
+-----------------------
+
+The engine has a second speed grade for the GPU's faster bin, with
+``core_clk`` at 869 ps (1.15 GHz, rounded down so that the grade is judged
+at or above its clock). Function, ports, memories, floorplan topology, the
+ring and the scan shift are those of the 1.06 GHz releases, which stay as
+they are. ``make GRADE=1150`` builds the grade from its own design files,
+constraints and flow configurations.
+
+=================================== ================ ================
+figure                              1.06 GHz         1.15 GHz grade
+=================================== ================ ================
+``core_clk`` in ``func``            943 ps           869 ps
+query inputs and ``result_ready``   425 ps           392 ps
+depth inputs                        470 ps           434 ps
+outputs                             375 ps           346 ps
+ring ports, ``shift`` ports         1.6 ns, 3 ns     1.6 ns, 3 ns
+clock insertion, skew               595 ps, 100 ps   595 ps, 100 ps
+query latency                       14 cycles        14 cycles
+SLVT share                          28%              28%
+=================================== ================ ================
+
+The port budgets are 869/943 of the released ones, rounded up, because the
+neighbouring blocks move to the same clock. The insertion limit stays,
+since their trees do not change.
+
+Units of the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade's RTL differs from the released RTL by unit. A file in
+``rtl/g1150`` takes the place of the released file of the same name, and a
+grade unit without a released namesake joins the level of its prefix, so
+the released RTL elaborates exactly as before. Each change was asked for by
+a placed path of the trial at 869 ps (run record ``runs/grade_1150.rst``) or
+by a failing bench run.
+
+``spine_query_front``, ``spine_depth_router``
+  The outstanding-query count and the in-flight depth count take their late
+  port controls (``result_ready`` through the window's result handshake,
+  ``query_valid`` and ``depth_valid`` through the accepts) only at a final
+  select between counts prepared from registers. Each select is an instance
+  of ``spine_late_select``, which hierarchical synthesis keeps, so that the
+  control is not folded into the adders. Counts and cycles are unchanged.
+
+``oqe_spine``
+  ``result_valid`` falls at the first ``core_clk`` edge of a core reset,
+  masked by the slices' reset register, so that it stays a register output.
+  With ``test_mode`` high during a reset, every clock gate opens at once,
+  and the window's entries load new ids in the edges before the window's
+  own reset acts. A result taken then carried the wrong id (engine bench,
+  ``reset_both``, seed 6, at 869 ps). The released engine has the same
+  exposure, which its bench runs at 943 ps do not hit (an erratum of the
+  1.06 GHz releases). The interface still allows ``result_valid`` three
+  edges to fall.
+
+``slice_reproject``
+  The transform keeps its issue rate of one tile every four cycles and its
+  queue of three entries. Each row multiplies its coefficient by three 4-bit
+  slices of the operand, from a copy of the operand of its own, and the sum
+  adds the three partial products. The products are taken in the order
+  ``px``, ``py``, ``pz``, so that the tile's depth, selected from the SRAM
+  word, waits a register before it is multiplied. The sum loads its start
+  value, which now carries the depth bias, in stage 0, a cycle before the
+  first product. Each queue entry keeps the blocks that it touches, the
+  queue counts are differences of event counters, and the crossbar record
+  loads through a clock gate, so that ``xbar_out_ready`` drives a gate
+  enable and one-bit increments. The reprojected values, the crossbar
+  records and their order are the released ones.
+
+Scan chains
+~~~~~~~~~~~
+
+In ``func`` the scan ports keep the engine's default budgets, which leave a
+slice's last chain flop 179 ps to its ``scan_out`` pin at 869 ps. Each chain
+of the grade therefore comes back to its own ports. After placement, the
+flops of each clock are cut into upright stripes, one for each chain, and a
+chain runs up the east half of its stripe and back down the west half.
+After the clock tree, the reordered route through the leaves ends at the
+chain's ``scan_out`` pin (``OQE_SCAN_LOOPS`` in the grade's flow
+configurations). The rest of section "Test" holds as released.
+
+Latency
+~~~~~~~
+
+The query path is the released one, so the grade's latency table is that of
+section "Query latency": ``result_valid`` rises 10 cycles after the
+handshake, with four cycles spare. The reprojection's internal schedule does
+not enter it.

@@ -226,5 +226,6 @@ Records: ``layout.rst`` (the routed runs and their sign-off),
 ``bench_first.rst`` (the first bench runs on the RTL),
 ``slice_compare_tiles.rst`` (the choice of ``COMPARE_TILES``),
 ``engine_place_reset_ready.rst`` (the depth ready path), ``mutants.rst`` (the
-mutant runs and their survivors) and ``ci_checks.rst`` (the CI flow checks on
-broken inputs).
+mutant runs and their survivors), ``ci_checks.rst`` (the CI flow checks on
+broken inputs) and ``grade_1150.rst`` (the 1.15 GHz grade's trial and runs,
+with a table of its own).

@@ -29,8 +29,8 @@ def grade_file(path):
 def with_extras(files):
     """Adds each grade unit without a released namesake after the last file of its prefix."""
     names = {os.path.basename(path) for path in files}
-    extras = sorted(name for name in os.listdir(GRADE_RTL) if name.endswith(".sv") and name not in names) \
-        if os.path.isdir(GRADE_RTL) else []
+    extras = sorted(name for name in os.listdir(GRADE_RTL) if name.endswith(".sv") and name not in names
+                    and not os.path.exists(os.path.join("rtl", name))) if os.path.isdir(GRADE_RTL) else []
     result = list(files)
     for name in extras:
         prefix = name.split("_", 1)[0] + "_"

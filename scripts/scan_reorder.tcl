@@ -138,17 +138,22 @@ proc scan_nearest { here items location_of } {
 }
 
 # Shortens an open route from a fixed start by reversing sections of it.
-proc scan_untangle { start route location_of } {
+# A finish, where given, is a fixed last point that the route must reach.
+proc scan_untangle { start route location_of {finish ""} } {
   set points [list $start]
   foreach item $route {
     lappend points [dict get $location_of $item]
+  }
+  set last [llength $points]
+  if { $finish != "" } {
+    lappend points $finish
   }
   set count [llength $points]
   set improved 1
   for { set pass 0 } { $improved && $pass < 50 } { incr pass } {
     set improved 0
-    for { set i 0 } { $i < $count - 2 } { incr i } {
-      for { set j [expr { $i + 2 }] } { $j < $count } { incr j } {
+    for { set i 0 } { $i < $last - 2 } { incr i } {
+      for { set j [expr { $i + 2 }] } { $j < $last } { incr j } {
         set a [lindex $points $i]
         set b [lindex $points [expr { $i + 1 }]]
         set c [lindex $points $j]
@@ -269,7 +274,14 @@ dict for {clock chain_list} $clock_chains {
       incr taken [llength [dict get $leaves $leaf]]
       set left [lreplace $left $index $index]
     }
-    set route [list $first {*}[scan_untangle [dict get $centre $first] [lrange $route 1 end] $centre]]
+    # With OQE_SCAN_LOOPS set, the route comes back to the chain's scan
+    # output, so that the chain ends beside its port.
+    set finish ""
+    if { [info exists ::env(OQE_SCAN_LOOPS)] && $::env(OQE_SCAN_LOOPS) } {
+      set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+      set finish [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+    set route [list $first {*}[scan_untangle [dict get $centre $first] [lrange $route 1 end] $centre $finish]]
 
     set members {}
     set here $port_location

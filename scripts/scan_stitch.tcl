@@ -111,9 +111,51 @@ set row_height 5.4
 # tree reads; the reorder writes the final order to scan_chains.rpt, so that
 # a second run of the tree stage reads the placed order again.
 set report [open $::env(REPORTS_DIR)/scan_chains_stitched.rpt w]
+
+# With OQE_SCAN_LOOPS set, each chain of a clock takes an upright stripe of
+# its flops instead, goes up the stripe's east half and comes down its west
+# half, so that it ends beside its scan ports at the foot of the east edge.
+set loops [expr { [info exists ::env(OQE_SCAN_LOOPS)] && $::env(OQE_SCAN_LOOPS) }]
+proc scan_loop_members { insts chain_list row_height dbu } {
+  set by_x {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend by_x [list $x $y [$inst getName] $inst]
+  }
+  set by_x [lsort -integer -index 0 [lsort -dictionary -index 2 $by_x]]
+  set found [dict create]
+  set count [llength $by_x]
+  set chain_count [llength $chain_list]
+  set start 0
+  foreach chain $chain_list {
+    set length [expr { ($count - $start) / $chain_count }]
+    incr chain_count -1
+    set stripe [lrange $by_x $start [expr { $start + $length - 1 }]]
+    incr start $length
+    set half [expr { [llength $stripe] / 2 }]
+    set members {}
+    foreach {part direction} [list [lrange $stripe $half end] 1 [lrange $stripe 0 [expr { $half - 1 }]] -1] {
+      set keyed {}
+      foreach item $part {
+        lassign $item x y name inst
+        set row [expr { int($y / ($row_height * $dbu)) }]
+        lappend keyed [list [expr { $direction * $row }] [expr { $row % 2 ? -$x : $x }] $name $inst]
+      }
+      foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -dictionary -index 2 $keyed]]] {
+        lappend members [lindex $item 3]
+      }
+    }
+    dict set found $chain $members
+  }
+  return $found
+}
+
 dict for {clock chain_list} $chains {
   if { ![dict exists $flops $clock] } {
     error "scan_stitch: chain on $clock but no flop on it"
+  }
+  if { $loops } {
+    set loop_members [scan_loop_members [dict get $flops $clock] $chain_list $row_height $dbu]
   }
   set keyed {}
   foreach inst [dict get $flops $clock] {
@@ -139,6 +181,9 @@ dict for {clock chain_list} $chains {
       lappend members [lindex $item 3]
     }
     incr start $length
+    if { $loops } {
+      set members [dict get $loop_members $chain]
+    }
 
     # A chain must not end on the first stage of a synchronizer, whose output
     # goes only to its second stage.

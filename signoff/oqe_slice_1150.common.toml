@@ -30,7 +30,7 @@ output_ns = [-0.060, 0.400]
 [[timing.port]]
 name = "depth_*"
 modes = ["func"]
-input_ns = [-0.020, 0.440]
+input_ns = [-0.025, 0.505]
 
 [[timing.port]]
 name = "query_*"
@@ -73,8 +73,8 @@ output_ns = [-0.050, 1.6]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.425]
-output_ns = [-0.050, 0.375]
+input_ns = [0.0, 0.675]
+output_ns = [-0.050, 0.660]
 
 [[timing.port]]
 name = "scan_in*"

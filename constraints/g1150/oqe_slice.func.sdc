@@ -15,20 +15,19 @@ set_case_analysis 0 [get_ports scan_enable]
 set_case_analysis 0 [get_ports test_mode]
 
 # PORT BUDGETS
-# One set for the four placed contexts: each -max is the longest context with
-# the spine's clock late, each -min the shortest with it early, both counted
-# from the slice's mean clock arrival. Revised once from the first routed
-# flat timing (run flat-routed-1): where a context asked more than the first
-# estimate, the budget takes the worst context's figure, maxima rounded up
-# and minima down to 5 ps; elsewhere the first estimate stands. The table of
-# both sets is in the constraints document, section "Budget table".
+# The grade's set for the four placed contexts of the grade's engine, each
+# -max the longest context with the spine's clock 50 ps late and each -min
+# the shortest with it 50 ps early, counted from the slice's mean clock
+# arrival. Where the released set asks more, from its routed flat timing on
+# the same floorplan, the released budget stands. The grade's table is in
+# the constraints document, section "Speed grade at 1.15 GHz".
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # Depth, from the spine's north register: longest to the south pair
 set depth_inputs [get_ports {depth_valid depth_clear depth_index[*] depth_tiles[*]}]
-set_input_delay {*}$core -max 475 $depth_inputs
+set_input_delay {*}$core -max 505 $depth_inputs
 set_input_delay {*}$core -min -25 $depth_inputs
 set_output_delay {*}$core -max 400 [get_ports depth_written]
 set_output_delay {*}$core -min -60 [get_ports depth_written]
@@ -56,10 +55,10 @@ set_output_delay {*}$core -min -30 [get_ports xbar_in_ready]
 # Pass control, at mid height
 set pass_inputs [get_ports {pass_load pass_start}]
 set pass_outputs [get_ports {pass_hold_ready pass_done}]
-set_input_delay {*}$core -max 340 $pass_inputs
-set_input_delay {*}$core -min 10 $pass_inputs
+set_input_delay {*}$core -max 395 $pass_inputs
+set_input_delay {*}$core -min -5 $pass_inputs
 set_output_delay {*}$core -max 250 $pass_outputs
-set_output_delay {*}$core -min -30 $pass_outputs
+set_output_delay {*}$core -min -55 $pass_outputs
 
 # Core reset, registered in the spine and once more at the slice edge
 set_input_delay {*}$core -max 420 [get_ports core_rst_n]
@@ -70,25 +69,26 @@ set_input_delay {*}$core -min -20 [get_ports core_rst_n]
 set ring_inputs [get_ports {ring_in_valid ring_in_header ring_in_data[*] ring_hold_clear ring_rst_n}]
 set ring_outputs [get_ports {ring_out_valid ring_out_header ring_out_data[*] ring_hold_busy}]
 set_input_delay {*}$ring -max 1600 $ring_inputs
-set_input_delay {*}$ring -min -10 $ring_inputs
+set_input_delay {*}$ring -min -25 $ring_inputs
 set_output_delay {*}$ring -max 1600 $ring_outputs
-set_output_delay {*}$ring -min -50 $ring_outputs
+set_output_delay {*}$ring -min -55 $ring_outputs
 
 # Scan chains, chain 0 on the ring clock. The engine's functional constraints
-# time its scan ports with their default budgets, and the revision takes what
-# that asks at the slice. Timing them here keeps their arcs in the slice's
-# views, which the engine's shift mode reads.
+# time its scan ports with their default budgets. Each input -min is the
+# arrival that the engine delivers, as in shift, so that the slice puts no
+# hold buffers on the scan inputs' setup paths. Timing them here keeps their
+# arcs in the slice's views, which the engine's shift mode reads.
 set ring_chain_inputs [get_ports {scan_in[0]}]
 set ring_chain_outputs [get_ports {scan_out[0]}]
 set core_chain_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set core_chain_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$ring -max 565 $ring_chain_inputs
+set_input_delay {*}$ring -max 675 $ring_chain_inputs
 set_input_delay {*}$ring -min 0 $ring_chain_inputs
-set_output_delay {*}$ring -max 630 $ring_chain_outputs
+set_output_delay {*}$ring -max 660 $ring_chain_outputs
 set_output_delay {*}$ring -min -50 $ring_chain_outputs
-set_input_delay {*}$core -max 590 $core_chain_inputs
+set_input_delay {*}$core -max 675 $core_chain_inputs
 set_input_delay {*}$core -min 0 $core_chain_inputs
-set_output_delay {*}$core -max 630 $core_chain_outputs
+set_output_delay {*}$core -max 660 $core_chain_outputs
 set_output_delay {*}$core -min -50 $core_chain_outputs
 
 # SLICE IDENTITY

@@ -49,9 +49,9 @@ set_output_delay {*}$core -min -30 $xbar_outputs
 set pass_inputs [get_ports {pass_load pass_start}]
 set pass_outputs [get_ports {pass_hold_ready pass_done}]
 set_input_delay {*}$core -max 3000 $pass_inputs
-set_input_delay {*}$core -min 10 $pass_inputs
+set_input_delay {*}$core -min -5 $pass_inputs
 set_output_delay {*}$core -max 3000 $pass_outputs
-set_output_delay {*}$core -min -30 $pass_outputs
+set_output_delay {*}$core -min -55 $pass_outputs
 
 # Core reset
 set_input_delay {*}$core -max 3000 [get_ports core_rst_n]
@@ -61,9 +61,9 @@ set_input_delay {*}$core -min -20 [get_ports core_rst_n]
 set ring_inputs [get_ports {ring_in_valid ring_in_header ring_in_data[*] ring_hold_clear ring_rst_n}]
 set ring_outputs [get_ports {ring_out_valid ring_out_header ring_out_data[*] ring_hold_busy}]
 set_input_delay {*}$ring -max 3000 $ring_inputs
-set_input_delay {*}$ring -min -10 $ring_inputs
+set_input_delay {*}$ring -min -25 $ring_inputs
 set_output_delay {*}$ring -max 3000 $ring_outputs
-set_output_delay {*}$ring -min -50 $ring_outputs
+set_output_delay {*}$ring -min -55 $ring_outputs
 
 # Scan chains, straight from the engine's ports, which take 3 ns themselves.
 # The inputs' -min is the earliest arrival that the engine delivers at the
@@ -87,5 +87,5 @@ set_output_delay {*}$core -min -50 $core_chain_outputs
 # core reset, four core cycles, since it only has to settle while the slice
 # is in reset; hold is not checked.
 set_input_delay {*}$core 0 [get_ports {slice_id[*]}]
-set_max_delay 3772 -ignore_clock_latency -from [get_ports {slice_id[*]}]
+set_max_delay 3476 -ignore_clock_latency -from [get_ports {slice_id[*]}]
 set_false_path -hold -from [get_ports {slice_id[*]}]

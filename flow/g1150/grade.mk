@@ -28,7 +28,7 @@ RELEASE_TOML_SLICE ?= $(SLICE_TOML)
 RELEASE_TOML_ENGINE ?= $(ENGINE_TOML)
 
 SIGNOFF_TARGETS ?= signoff-slice-1150 signoff-engine-1150 flat-checks scan-flush-slice scan-flush-engine xsim \
-  xsim-slice-final xsim-engine-final slice-ports own-checks handoff
+  xsim-slice-final xsim-engine-final slice-ports-1150 own-checks handoff
 
 .PHONY: signoff-slice-1150 signoff-engine-1150
 signoff-slice-1150: slice-abstract
@@ -42,3 +42,5 @@ signoff-engine-1150: engine-final $(SIGNOFF_ENGINE_1150_AFTER)
 	$(SIGNOFF) run $(ENGINE_TOML) -D build=$(OQE_BUILD) --out $(SIGNOFF_OUT)/oqe_engine_1150 \
 	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# The grade's tests and checks that differ from the released ones
+include flow/g1150/checks.mk

@@ -4,18 +4,21 @@ PYTHON ?= python3
 IVERILOG ?= iverilog
 VVP ?= vvp
 
-# Checkout whose RTL is simulated, so that a changed copy can be run
+# Checkout whose RTL is simulated, so that a changed copy can be run, and
+# the design file that lists it
 XSIM_ROOT ?= $(CURDIR)
 XSIM_BUILD ?= $(OQE_BUILD)/dft/xsim
+XSIM_DESIGN ?= designs/oqe_engine.json
 XSIM_FILES = $(addprefix $(XSIM_ROOT)/,$(shell $(PYTHON) -c \
-  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(XSIM_ROOT)/designs/oqe_engine.json))
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(XSIM_ROOT)/$(XSIM_DESIGN)))
 
 # Final netlists of each level. The slice's netlist stands in for its RTL
 # inside the engine's RTL; the engine's netlist holds the four slices as
 # instances of the slice's netlist.
 XSIM_SLICE_NETLIST ?= $(OQE_BUILD)/oqe_slice/final/6_final.v
 XSIM_ENGINE_NETLIST ?= $(OQE_BUILD)/oqe_engine/final/6_final.v
-XSIM_SPINE_FILES = $(filter-out $(XSIM_ROOT)/rtl/slice_% $(XSIM_ROOT)/rtl/oqe_slice.sv,$(XSIM_FILES))
+XSIM_SLICE_FILES = rtl/slice_% rtl/oqe_slice.sv rtl/g1150/slice_% rtl/g1150/oqe_slice.sv
+XSIM_SPINE_FILES = $(filter-out $(addprefix $(XSIM_ROOT)/,$(XSIM_SLICE_FILES)),$(XSIM_FILES))
 
 # Each run is a name and its plusargs: both resets at the minimum length of
 # the specification, the same with every idle data input unknown, and long
@@ -62,5 +65,5 @@ xsim-slice-final: $(SCAN_BUILD)/asap7_cells.v $(FINAL_AFTER)
 xsim-engine-final: $(SCAN_BUILD)/asap7_cells.v $(FINAL_AFTER)
 	test -f $(XSIM_SLICE_NETLIST) || { echo "xsim: no netlist $(XSIM_SLICE_NETLIST)"; echo 'XSIM FAIL'; exit 1; }
 	test -f $(XSIM_ENGINE_NETLIST) || { echo "xsim: no netlist $(XSIM_ENGINE_NETLIST)"; echo 'XSIM FAIL'; exit 1; }
-	$(call xsim_run,$(XSIM_BUILD)/engine_final,$(XSIM_CELL_MODELS) $(XSIM_ROOT)/rtl/oqe_pkg.sv \
+	$(call xsim_run,$(XSIM_BUILD)/engine_final,$(XSIM_CELL_MODELS) $(filter %/oqe_pkg.sv,$(XSIM_FILES)) \
 	  $(XSIM_SLICE_NETLIST) $(XSIM_ENGINE_NETLIST))

@@ -66,6 +66,64 @@ budgets. Release 1.1's make rebuilds its databases on the way, and
 `make signoff-engine-1.0` signs its engine off again (section "Using the
 repository").
 
+## Speed grade at 1.15 GHz
+
+A second speed grade, `core_clk` at 869 ps, is in work (`make GRADE=1150`,
+build folder `build/g1150`, record `runs/grade_1150.rst`). Release 1.2
+stays the signed-off design, and without `GRADE` every target builds it as
+before. The grade has its own constraints (`constraints/g1150`), flow
+configurations (`flow/g1150`), design files (`designs/oqe_*_1150.json`,
+written by `make GRADE=1150 grade-designs`) and sign-off configurations
+with the locked limits (`signoff/oqe_*_1150.toml`). Its RTL differs by
+unit: a file of `rtl/g1150` replaces its released namesake. Those files are
+whole copies of the released units, because the released files stay
+frozen. The plan is in the specification and the constraints document,
+sections "Speed grade at 1.15 GHz", and its review rows G1 to G3 and V1 to
+V5 in `doc/design_review.rst`.
+
+Where it stands:
+- Trial on the released RTL at 869 ps: synthesis is the released netlist;
+  placed slice -63.6 ps and engine -109.5 ps, flat on placement -109.5 ps
+  (`slice-place-g1150-1`, `engine-place-g1150-1`, `flat-placed-g1150-1`).
+- Grade units: `spine_query_front`, `spine_depth_router` (late port
+  controls through a kept select, `spine_late_select`), `slice_reproject`
+  (products, sum start, depth select, crossbar record and counts, the same
+  outputs cycle for cycle as the released unit, `make GRADE=1150
+  grade-lockstep`) and `oqe_spine` (`result_valid` masked at the first edge
+  of a core reset). Placed slice +47.0 ps at 21.2% SLVT
+  (`slice-place-g1150-4`), engine +19.5 ps at 12.5% (`engine-place-g1150-3`),
+  flat on placement +42.8 ps in `func` and +688.8 ps in `shift` at SS
+  (`flat-placed-g1150-2`), SLVT 20.0% over both levels.
+- The locked bench failed `reset_both` seed 6 at 869 ps on the released
+  RTL; the grade's `oqe_spine` change fixes it, and the grade passes the
+  bench, coverage and mutants at both levels with the release's three
+  survivors (`bench-g1150-3`) and the four-state simulation.
+- The grade's slice constraint set is derived from the four placed contexts
+  of the grade's engine (`scripts/placed_contexts.tcl`); it is revised once
+  from the grade's first routed flat timing.
+- Each scan chain of the grade comes back to its own ports
+  (`OQE_SCAN_LOOPS`, in `scripts/scan_stitch.tcl` and
+  `scripts/scan_reorder.tcl`; without it both scripts behave as before).
+- The 1.06 GHz synthesis netlists of both levels built at commit `588e97f`
+  are byte for byte release-8's (`relchk-12`).
+
+Open for the grade: the first full pass at both levels with its sign-off
+verdicts, flat timing, clock and budget checks and the revision of the
+slice set; the routed timing of the query input class (-36.7 ps on the
+released routed slice at 869 ps, `released-869`); the RTL freeze and the
+grade's outline in its limits; the grade's clean-checkout `make signoff`;
+and `make build-compare` of a fresh release 1.2 build against release-8,
+needed because the Makefile, `scripts/checks.mk`, `scripts/handoff.mk`,
+`scripts/flat.mk`, the flat timing scripts and both scan scripts changed
+(each with its released behaviour as the default).
+
+Erratum of the 1.06 GHz releases, found by the grade's bench: a core reset
+asserted with `test_mode` high can let one result leave with another
+query's id in the edges before the window's reset acts (`runs/grade_1150.rst`,
+section "Grade units"). The interface excludes moving a reset with
+`test_mode` high and the clocks running outside scan test, but the locked
+bench does it in `reset_both`.
+
 ## Status
 
 The RTL is frozen at commit `d4f2b8c`; no later commit changes `rtl/`. The
@@ -374,7 +432,8 @@ and time, and Python 3 with pytest (`.ci/run` installs what is missing).
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench and coverage at both levels, mutants, the model's tests, the four-state simulation, the slice through global placement with the flow checks and the floorplan check, `signoff run --early` at both levels, and the leakage ECO's footprint comparison test |
+| `make GRADE=1150 ...` | the same targets for the 1.15 GHz grade, in `build/g1150`: `make GRADE=1150 test` (the grade's benches, mutants and coverage, early sign-off, four-state run, slice port checker on a tree with the grade's units, `grade-designs-check` and `grade-lockstep`), `make GRADE=1150 timing` (placed timing with failing path classes and SLVT share), `make GRADE=1150 flat-placed` (both placed levels flat, ideal clocks), `make GRADE=1150 signoff` (both levels to GDS and `signoff run` of `signoff/oqe_*_1150.toml`, flat, scan, four-state and own checks; not yet run) |
+| `make test` | the CI checks (`.ci/run` runs it and `make GRADE=1150 test` side by side): lock, design, bench and coverage at both levels, mutants, the model's tests, the four-state simulation, the slice through global placement with the flow checks and the floorplan check, `signoff run --early` at both levels, and the leakage ECO's footprint comparison test |
 | `make -j3 signoff` | release 1.2 from committed files: both levels to GDS with their ECO rounds (release 1.0's databases), the scan port ECO on the engine (release 1.1's), both leakage ECOs (`make slice-leakage`, `make slice-leakage-abstract`, `make engine-leakage`), `signoff run` of both swapped levels (`signoff-slice-1.2`, `signoff-engine-1.2`), flat timing with the clock and budget checks and the flat floor of the swaps (`flat-checks`), the scan flush, the four-state simulations, the slice port checker, the own checks and the hand-off views, all on release 1.2's databases |
 | release 1.1 | `make signoff-slice signoff-engine` signs off release 1.1's slice and engine (`signoff/oqe_slice.toml`, `signoff/oqe_engine_eco.toml`); `make flat-checks own-checks scan-flush-slice scan-flush-engine xsim-slice-final xsim-engine-final handoff RELEASE=1.1` runs the checks on them, into `build/flat_1.1`, `build/dft_1.1` and `build/handoff_1.1`; or `make signoff` in a checkout of commit `0c2d870` |
 | release 1.0 | `make signoff-engine-1.0` signs off release 1.0's engine (`signoff/oqe_engine.toml`, `build/signoff/oqe_engine`), and the checks as for release 1.1 with `RELEASE=1.0`; or `make signoff` in a checkout of commit `5fc8b4d` |
