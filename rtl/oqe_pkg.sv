@@ -2,7 +2,7 @@
 package oqe_pkg;
 
   // SIZING
-  localparam int COMPARE_TILES = 20;                 // legal: 16, 20, 32
+  localparam int COMPARE_TILES = 32;                 // legal: 16, 20, 32
   localparam int WINDOW_COLUMNS = COMPARE_TILES / 4;
 
   // SCREEN AND BLOCKS

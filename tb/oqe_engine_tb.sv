@@ -1607,6 +1607,44 @@ module oqe_engine_tb;
     wait_results(3000);
   endtask
 
+  // TEST: FRONT END READY
+  // A query of more than one cycle alone in the front end leaves query_ready
+  // high through its broadcast (interface, section "Ready rules").
+  task automatic test_front_ready();
+    query_t query;
+    int needed;
+    int taken;
+    int low;
+    stop_traffic();
+    wait_results(30000);
+    result_mode = RESULT_HIGH;
+    core_cycles(4);
+    for (int i = 0; i < 16; i++) begin
+      query = make_query(0, 4 * sequence_random(0, 7), 16 * sequence_random(2, 8) - 1,
+                         4 * sequence_random(8, 15) + 3, 0);
+      query.depth = pick_depth(int'(query.x0), int'(query.y0), int'(query.x1), int'(query.y1));
+      needed = query_cycles(int'(query.x0), int'(query.y0), int'(query.x1), int'(query.y1),
+                            compare_tiles);
+      taken = accepted_queries;
+      push_query(query, KIND_RANDOM, 0);
+      while (accepted_queries == taken) begin
+        @(negedge core_clk);
+      end
+      low = 0;
+      for (int k = 0; k < needed + 2; k++) begin
+        @(negedge core_clk);
+        if (!query_ready) begin
+          low++;
+        end
+      end
+      if (low > 0) begin
+        fail($sformatf("query_ready low in %0d of %0d cycles while a %0d-cycle query was broadcast with no query behind it",
+                       low, needed + 2, needed));
+      end
+      wait_results(needed + 40);
+    end
+  endtask
+
   // TEST: BACK PRESSURE
   task automatic test_backpressure();
     int closures_before;
@@ -2791,7 +2829,10 @@ module oqe_engine_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
-      "large": test_large();
+      "large": begin
+        test_large();
+        test_front_ready();
+      end
       "backpressure": test_backpressure();
       "reset_alone": begin
         test_reset_alone();

@@ -42,14 +42,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
 include $(PROJECT_ROOT)/flow/synthesis.mk
 
 # FLOORPLAN
-# Two slices of 85.266 x 196.56 um on each side of a 30.024 um spine strip,
+# Two slices of 83.322 x 196.56 um on each side of a 30.024 um spine strip,
 # with a 4.32 um channel between the north and south pairs. The core stops
 # 2.16 um short of the north and south edges, so the grid leaves the pins
 # there free. Every vertical offset is a multiple of 2.16 um, which keeps the
 # slices' pins on the M4 tracks.
-export DIE_AREA = 0 0 200.556 401.76
-export CORE_AREA = 0 2.16 200.556 399.6
-export SLICE_WIDTH = 85.266
+export DIE_AREA = 0 0 196.668 401.76
+export CORE_AREA = 0 2.16 196.668 399.6
+export SLICE_WIDTH = 83.322
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
 export IO_CONSTRAINTS = $(ENGINE_FLOW)/pins.tcl
 export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl

@@ -30,12 +30,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 include $(PROJECT_ROOT)/flow/synthesis.mk
 
 # FLOORPLAN
-# Frozen outline from the frozen synthesis: 2,497 um2 of cells and 4 x 1,556
-# um2 of SRAM over 0.54 give a core of 16,150 um2. The SRAM column with its
-# margins sets the height (194.4 um), so the core is 83.106 um wide, inside
-# 1.08 um.
-export DIE_AREA = 0 0 85.266 196.56
-export CORE_AREA = 1.08 1.08 84.186 195.48
+# Outline from the synthesis with COMPARE_TILES of 32: 2,295 um2 of cells and
+# 4 x 1,556.1 um2 of SRAM over 0.54 give a core of 15,777 um2. The SRAM column
+# with its margins sets the height (194.4 um), so the core is 81.162 um wide
+# (the next whole number of 0.054 um sites), inside 1.08 um.
+export DIE_AREA = 0 0 83.322 196.56
+export CORE_AREA = 1.08 1.08 82.242 195.48
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export IO_CONSTRAINTS = $(SLICE_FLOW)/pins.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl

@@ -135,7 +135,7 @@ module spine_query_front
     if (!rst_n) begin
       query_ready_q <= 1'b0;
     end else begin
-      query_ready_q <= ports_open && !skid_next && pace_free && !full_next;
+      query_ready_q <= ports_open && !skid_next && !full_next;
     end
   end
 

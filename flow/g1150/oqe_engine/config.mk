@@ -15,8 +15,5 @@ export OQE_SDC = $(PROJECT_ROOT)/constraints/g1150/$(DESIGN_NAME).func.sdc
 export OQE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/g1150/$(DESIGN_NAME).shift.sdc
 
 # FLOORPLAN
-# Trial outline: the released one, until the grade's slice sets its own.
-export DIE_AREA = 0 0 200.556 401.76
-export CORE_AREA = 0 2.16 200.556 399.6
-export SLICE_WIDTH = 85.266
+# Trial outline: the released one, until the grade's synthesis sizes its own.
 export MAX_ROUTING_LAYER = M7

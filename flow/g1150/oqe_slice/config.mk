@@ -15,6 +15,4 @@ export OQE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/g1150/$(DESIGN_NAME).shift.sd
 
 # FLOORPLAN
 # Trial outline: the released one, until the grade's synthesis sizes its own.
-export DIE_AREA = 0 0 85.266 196.56
-export CORE_AREA = 1.08 1.08 84.186 195.48
 export MAX_ROUTING_LAYER = M6
