@@ -110,7 +110,7 @@ shortest to the north pair; query, count and ring wires the reverse.
 Figures
 ~~~~~~~
 
-- Wire lengths come from the floorplan. The slice is 92 x 196.6 um with its
+- Wire lengths come from the floorplan. The slice is 83.3 x 196.6 um with its
   pins in bands of the east edge: depth at 52 to 99% of the height, crossbar
   at 36 to 49%, pass control, ``core_rst_n`` and ``slice_id`` at 30 to 35%,
   ring at 22 to 29%, query and count at 3 to 21%, scan at the bottom. The

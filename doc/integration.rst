@@ -236,14 +236,16 @@ is low.
   three edges of its clock.
 - ``query_ready`` and ``depth_ready`` fall with ``core_rst_n`` itself, not at
   a clock edge, and rise within 6 ``core_clk`` cycles of its release.
-  ``result_valid`` may stay high for three ``core_clk`` edges after
-  ``core_rst_n`` falls, and a result taken then is correct.
+  A result can still be taken at the first three ``core_clk`` edges after
+  ``core_rst_n`` falls, and it is correct. From the fourth edge
+  ``result_valid`` is low, and no other query accepted before the reset gives
+  a result.
 - Ring flits are taken again from the fifth ``ring_clk`` edge after
   ``ring_rst_n`` rises.
 - A ring reset returns the settings and the status counters to their reset
   values, so the GPU writes the settings again before the next frame start. A
-  core reset drops the queries in flight without a result and empties both
-  surfaces, so later queries pass every on-screen tile until the next pass.
+  core reset empties both surfaces, so later queries pass every on-screen
+  tile until the next pass.
 - ``test_mode`` must be low from before a reset is released until the next
   test.
 
@@ -263,16 +265,23 @@ section "Frame start protocol":
 3. Send the frame-start flit (header ``[15:14]`` at ``11``).
 4. Read the status register until the start count has moved on.
 
-Until step 4 ends, every query and depth block that the GPU sends belongs to
-the old frame. Queries are answered from the old surface, and depth blocks
-are written into the resolve surface that the new pass reprojects. Once the
-start count has moved on, the GPU sends the new frame's queries and depth
-blocks. It need not hold them back meanwhile: ``query_ready`` and
+A reset of either domain before step 4 ends can withdraw or cancel the start
+without moving the start count. The GPU then begins again at step 1, and after
+a ring reset it writes all the settings again.
+
+A query or depth block taken before the ports close belongs to the old frame.
+Such queries are answered from the old surface, and such depth blocks are
+written into the resolve surface that the new pass reprojects. One still
+offered when the ports close is taken after the pass and belongs to the new
+frame. Once the start count has moved on, the GPU sends the new frame's queries
+and depth blocks. It need not hold them back meanwhile: ``query_ready`` and
 ``depth_ready`` are low from the second cycle after the start request reaches
 the core until the pass ends, and the handshake holds the offers.
 
-- A frame start sent while *hold busy* reads 0 is never dropped. One sent
-  while it reads 1 may be dropped and counted in the *drop count*.
+- A frame start sent while *hold busy* reads 0 is dropped only by a core reset
+  that meets it in the ring. One sent while it reads 1 is dropped, and counted
+  in the *drop count*, if *hold busy* is still 1 in the cycle in which the
+  start enters the ring.
 - Results keep leaving during the pass, and ``result_ready`` held low does
   not hold the pass up.
 - A status read returns at ``ring_out`` as the read's header and the data

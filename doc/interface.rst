@@ -78,10 +78,11 @@ after the front end has room again, because it comes from a register.
 Otherwise both are high. With ``result_ready`` high and objects within 128x64
 pixels, the engine takes a query every cycle.
 
-``result_valid`` is low from the fourth ``core_clk`` edge after
-``core_rst_n`` falls; a result that leaves before then is correct. Queries
-accepted before the reset give no result. Ring flits are taken again from the
-fifth ``ring_clk`` edge after ``ring_rst_n`` rises.
+A result can still be taken at the first three ``core_clk`` edges after
+``core_rst_n`` falls, and it is correct. From the fourth edge ``result_valid``
+is low, and no other query accepted before the reset gives a result. Ring
+flits are taken again from the fifth ``ring_clk`` edge after ``ring_rst_n``
+rises.
 
 Results leave in the order in which the queries were accepted.
 ``result_data`` holds while ``result_valid`` is high and ``result_ready`` low.
@@ -122,12 +123,13 @@ address   name        access field
 
 - *start count*: frame starts that the core has acknowledged, each once the
   core has closed both input ports for it. It wraps at 256.
-- *drop count*: frame starts dropped at the spine's entry stage because an
-  earlier start still held a hold set, or because the core was in reset. It
-  wraps at 16.
+- *drop count*: frame starts dropped at the spine's entry stage because
+  *hold busy* was 1, or at its exit stage because a core reset met them in the
+  ring (specification, section "Reset of one domain alone"). It wraps at 16.
 - *hold busy*: a frame start is travelling the ring, a hold set is frozen or
   not yet released, the start request is up, or the core is in reset. A frame
-  start sent while it reads 0 is never dropped.
+  start sent while it reads 0 is dropped only by a core reset that meets it
+  in the ring.
 
 Writes to the status register and to unused addresses are ignored. A read of an
 unused address returns its data flit unchanged. Both counters and the settings
@@ -146,6 +148,10 @@ Frame start protocol
 4. Read status until the start count has moved on. From then on every query and
    depth block sent belongs to the new frame. A query accepted earlier is
    answered from the surface of the pass before.
+
+A reset of either domain before step 4 ends can withdraw or cancel the start
+without moving the start count. The GPU then begins again at step 1, and after
+a ring reset it writes all the settings again.
 
 Outcome of colliding requests
 -----------------------------
@@ -167,8 +173,7 @@ two depth blocks to one address           the later one is kept
 the first depth block after a pass        clears every written bit in all four slices,
                                           then sets its own
 a depth block and a query in one cycle    independent: different surfaces; order free
-two frame starts, the second while the    the second is dropped and counted
-first holds its hold sets
+a frame start while *hold busy* is 1      dropped and counted
 a frame start during a pass whose         kept as the pending start; its pass follows
 settings are loaded                       the running one without reopening the ports
 a settings write during a pass            goes to the working sets only; used from the

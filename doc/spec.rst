@@ -215,10 +215,10 @@ COMPARE_TILES   objects within 128x64 pixels  larger rectangles
 An object within 128x64 pixels spans at most 9x5 tiles, so at most five own
 local tile columns and one own block row in each slice.
 
-We build with ``COMPARE_TILES`` of 20, the value that brings the placed slice
-nearest the planned 24,000 cells. The compare is not what sets the slice's
-size here: at 20 and 16 the column select in front of the comparators costs
-more than the comparators that it saves, so 32 is the smallest.
+We build with ``COMPARE_TILES`` of 32, the value that the requirements plan.
+It also gives the smallest slice, because at 20 and 16 the column select in
+front of the comparators costs more than the comparators that it saves. A
+full-screen query takes 64 cycles (104 at 20).
 
 =============== ============================ ==========================
 COMPARE_TILES   slice cells, placed           run
@@ -252,8 +252,8 @@ Frame start and the pass
 
 1. The GPU writes the settings for the new frame and then sends a frame-start
    flit on the ring. The spine's ring node takes the flit at its entry stage.
-   If an earlier start still holds a hold set, or the core is in reset, the
-   flit is dropped and the drop counter in the status register counts it.
+   If the status register's *hold busy* bit is 1 in the cycle in which the
+   flit enters, the flit is dropped and the drop counter counts it.
    Otherwise the flit travels the ring. As it passes each slice node, that node
    copies its working set into its hold set and freezes it.
 2. At the spine's exit stage the flit raises the start request to the core.
@@ -418,19 +418,20 @@ Reset of one domain alone
 ``core_rst_n`` alone:
 
 - Both input ports are low while the core is in reset and for the cycles until
-  the synchronized reset has released every stage; ``result_valid`` is low.
-- Queries, depth blocks, counts, updates and results in flight are lost. Tags
+  the synchronized reset has released every stage. ``result_valid`` is low
+  from the fourth ``core_clk`` edge after ``core_rst_n`` falls.
+- Queries, depth blocks, counts, updates and results still in flight then are
+  lost. Tags
   restart at 0. Every written bit is cleared and every cleared bit is set, so
   queries after the reset pass every on-screen tile until the next pass.
 - A pass in progress is abandoned, and the core copies of the settings return
   to their reset values. The working sets keep theirs, so the next frame start
   copies them again.
-- A frame start that reaches the spine's exit stage while the core is in reset
-  raises no request and counts as dropped. A start request that was already up
-  is withdrawn and counts as neither a start nor a drop.
-- The ring side sees the core in reset: every hold set is released and the
-  start request is withdrawn, so no start is left half done. Frame-start flits
-  that reach the spine's entry meanwhile are dropped and counted.
+- The ring side sees the core in reset from the first ``ring_clk`` edge after
+  ``core_rst_n`` falls to the third after it rises, and releases every hold set
+  meanwhile. A frame start in the ring during that time, or entering before
+  the fifth ``ring_clk`` edge after ``core_rst_n`` rises, is dropped and
+  counted. A start request already up is withdrawn and counted nowhere.
 
 ``ring_rst_n`` alone:
 
@@ -451,9 +452,10 @@ Minimum reset length
 ``ring_rst_n`` for at least 4 ``ring_clk`` cycles (16 ns). Each reset
 synchronizer holds its output asserted for two edges after the input releases,
 and every stage behind it is registered, so these lengths reach every pipeline
-and clock gate. The cross-domain copies assert at once and hold for two edges of
-the other clock after release, which covers both handshake directions. The
-bench applies both at these lengths.
+and clock gate. The cross-domain copies assert at the first edge of the other
+clock after the reset falls and release at its third edge after the reset
+rises, which covers both handshake directions. The bench applies both at these
+lengths.
 
 At power-up each reset port falls, and the synchronizers assert on that edge.
 The outputs are defined once a reset has been seen by three edges of its clock;
@@ -512,13 +514,14 @@ um2 each) and its standard cells.
 
 - Area at 54% starting utilization. The plan estimated 3,400 um2 of cells,
   which with ``4 x 1,556`` um2 of SRAM over 0.54 gave about 17,800 um2. The
-  first synthesis gave 2,286 um2 of cells (``COMPARE_TILES`` of 32), so the
-  core is ``(2,286 + 6,224) / 0.54 = 15,760`` um2.
+  synthesis that is laid out gives 2,295 um2 of cells (``COMPARE_TILES`` of
+  32), so the core is ``(2,295 + 6,224) / 0.54 = 15,777`` um2.
 - The SRAMs stand in one column on the west edge, orientation MY, so their pins
   face east. Four macros of 46.8 um with 1.824 um gaps and about 2 um margins
   set the height: the die is 196.56 um high (core inset 1.08 um), and the area
-  then sets the width at 83.214 um. Across it: about 2 um of margin, 33.25 um of
-  macros, a keep-out of 3 um, and a logic strip of about 45 um.
+  then sets the core width at 81.162 um, the next whole number of sites, and
+  the die width at 83.322 um. Across it: about 2 um of margin, 33.25 um of
+  macros, a keep-out of 3 um, and a logic strip of about 44 um.
 - Top to bottom: the resolve pair (SRAMs 0 and 1), then the query pair.
 - Every port is on the east edge: depth at the top, crossbar in the middle,
   query and count at the bottom with the ring beside them, and ``core_clk`` at
@@ -534,8 +537,7 @@ um2 each) and its standard cells.
   50 ps ahead of the mean flop arrival; delay buffers in front of the gate
   bring the lead under 60 ps (``scripts/post_cts.tcl``).
 
-The outline is fixed at RTL freeze from the first synthesis; until then it
-follows the synthesized area.
+The outline follows the synthesis that is laid out.
 
 Engine
 ~~~~~~
@@ -547,7 +549,7 @@ Engine
 - The spine is a vertical strip of 30.024 um between the pairs, and the
   channel between north and south slices is 4.32 um. With the north and south
   core insets of 2.16 um that keep the grid clear of the pins, the engine is
-  196.452 x 401.76 um.
+  196.668 x 401.76 um.
 - In the spine: the depth input register and owner decode at the north edge;
   the crossbar and pass control at mid height; query front end, window and
   result register at the south edge, with the ring nodes beside them.
