@@ -1,4 +1,6 @@
 import random
+import re
+from pathlib import Path
 
 import pytest
 
@@ -311,6 +313,14 @@ def test_objects_within_128x64_pixels_take_one_cycle_from_20():
             for compare_tiles in (20, 32):
                 assert m.rows_steps(x0, y0, x0 + 8, y0 + 4, compare_tiles)[2] == 1
             assert m.rows_steps(x0, y0, x0 + 8, y0 + 4, 16)[2] <= 2
+
+
+def test_package_builds_32_compare_tiles():
+    package = (Path(__file__).resolve().parents[1] / "rtl" / "oqe_pkg.sv").read_text()
+    built = int(re.search(r"localparam int COMPARE_TILES = (\d+);", package).group(1))
+    assert built == 32
+    assert m.rows_steps(0, 0, 127, 63, built) == (8, 8, 64)
+    assert m.rows_steps(0, 0, 15, 7, built)[2] == 1
 
 
 def random_surface(rng):
