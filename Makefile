@@ -223,9 +223,9 @@ engine-final: engine-eco
 	for file in $(FINAL_FILES); do $(call copy_changed,$(ENGINE_RESULTS)/$$file,$(ENGINE_FINAL)/$$file) || exit 1; done
 
 # SCAN PORT ECO
-# Release 1.1 starts from release 1.0's final engine and brings the scan runs
-# between the engine's ports and the slices' scan pins within the slice's
-# budgets (scripts/scan_eco.tcl), in a flow variant of its own. The flow's
+# Starts from the engine's final database and brings the scan runs between
+# the engine's ports and the slices' scan pins within the slice's budgets
+# (scripts/scan_eco.tcl), in a flow variant of its own. The flow's
 # final report then extracts the result and the merge writes its GDS.
 ECO_VARIANT := scan_eco
 ENGINE_ECO_RESULTS := $(ENGINE_WORK)/results/asap7/oqe_engine/$(ECO_VARIANT)
@@ -252,13 +252,12 @@ $(ENGINE_ECO_RESULTS)/6_final.gds: $(addprefix $(ENGINE_RESULTS)/,$(ECO_START_FI
 	$(ENGINE_ECO_FLOW) do-6_report do-gds
 
 # LEAKAGE RECOVERY
-# Release 1.2 starts from release 1.1's final slice and the scan port ECO's
-# engine, and swaps data-path cells to a higher threshold voltage of the
-# same footprint where the timing does not need the fast cell
+# Starts from the final slice and the scan port ECO's engine, and swaps
+# data-path cells to a higher threshold voltage of the same footprint where the timing does not need the fast cell
 # (scripts/vt_swap.tcl), each level in a flow variant of its own. No cell
 # moves and no wire changes; the flow's final report extracts the result
 # and the merge writes its GDS. The swapped slice's views go to a folder of
-# their own, so that release 1.1's engine keeps its slice views and is not
+# their own, so that the unswapped engine keeps its slice views and is not
 # started again; the engine's ECO and everything after it read the new
 # ones.
 LKG_VARIANT := leakage
@@ -294,13 +293,13 @@ define VT_SWAP
 	$(1) do-6_report do-gds
 endef
 
-# $(1) results of the level's release 1.1 database, $(2) this variant's
+# $(1) results of the level's unswapped database, $(2) this variant's
 vt_swap_start = rm -rf $(2) && mkdir -p $(2) && \
   for file in $(LKG_START_FILES); do cp $(1)/$$file $(2)/start$${file\#6_final} || exit 1; done && \
   cp $(1)/6_final.sdc $(2)/6_final.sdc && cp $(CURDIR)/constraints/*.sdc $(2)/
 
 .PHONY: slice-leakage slice-leakage-abstract engine-leakage engine-leakage-views-check
-# SLICE_LKG_AFTER= and ENGINE_LKG_AFTER= start the ECOs on the release 1.1
+# SLICE_LKG_AFTER= and ENGINE_LKG_AFTER= start the ECOs on the unswapped
 # databases already in the build.
 SLICE_LKG_AFTER ?= slice-final
 ENGINE_LKG_AFTER ?= engine-scan-eco slice-leakage-abstract
@@ -317,7 +316,7 @@ $(SLICE_LKG_RESULTS)/6_final.gds: $(addprefix $(SLICE_RESULTS)/,$(LKG_START_FILE
 	$(call vt_swap_start,$(SLICE_RESULTS),$(SLICE_LKG_RESULTS))
 	$(call VT_SWAP,$(SLICE_LKG_FLOW),oqe_slice)
 
-# The swapped slice's views, written as release 1.1's are, one corner a
+# The swapped slice's views, written as the unswapped ones are, one corner a
 # session. The LEF is written again too: it holds the outline, pins and
 # blockages, which the swap leaves as they are.
 slice-leakage-abstract: slice-leakage
@@ -336,8 +335,8 @@ $(SLICE_LKG_RESULTS)/abstract.done: $(SLICE_LKG_RESULTS)/6_final.gds scripts/wri
 	done
 	touch $@
 
-# Flat timing's slack of each cell on the swapped slice and release 1.1's
-# engine, which the engine's swaps are held to.
+# Flat timing's slack of each cell on the swapped slice and the scan port
+# ECO's engine, which the engine's swaps are held to.
 LKG_FLAT_START := $(OQE_BUILD)/flat_leakage_start
 LKG_FLAT_TABLES := $(LKG_FLAT_START)/cells_func_SS/cell_slack.tsv $(LKG_FLAT_START)/cells_shift_SS/cell_slack.tsv
 $(LKG_FLAT_START)/cells_%/cell_slack.tsv: $(SLICE_LKG_FINAL)/6_final.v $(SLICE_LKG_FINAL)/6_final.spef \
@@ -346,7 +345,7 @@ $(LKG_FLAT_START)/cells_%/cell_slack.tsv: $(SLICE_LKG_FINAL)/6_final.v $(SLICE_L
 	  FLAT_ENGINE_FINAL=$(ENGINE_ECO_FINAL)
 
 # The engine keeps the checksums of the slice views that it was swapped
-# against, as release 1.1's engine does.
+# against, as the unswapped engine does.
 SLICE_LKG_VIEW_FILES := $(SLICE_LKG_VIEWS)/oqe_slice.lef $(SLICE_LKG_VIEWS)/oqe_slice_SS.lib \
   $(SLICE_LKG_VIEWS)/oqe_slice_TT.lib $(SLICE_LKG_VIEWS)/oqe_slice_FF.lib $(SLICE_LKG_FINAL)/6_final.v \
   $(SLICE_LKG_FINAL)/6_final.spef
@@ -483,10 +482,11 @@ model-test:
 # read the final databases wait for both levels' final stages, so that 'make
 # -j signoff' starts them only once the databases exist; FINAL_AFTER= runs
 # them on the databases already in the build.
-# The checks read release 1.2's databases, both leakage ECOs' levels;
-# RELEASE=1.1 points them at release 1.1's (the scan port ECO's engine) and
-# RELEASE=1.0 at release 1.0's, with its own folders for the flat timing,
-# scan and hand-off results.
+# The checks read the release's databases, both leakage ECOs' levels.
+# RELEASE=1.1 points them at the databases before the leakage ECOs (the
+# scan port ECO's engine), as release 1.1 was built, and RELEASE=1.0 at
+# those before the scan port ECO, each with its own folders for the flat
+# timing, scan and hand-off results.
 RELEASE ?= 1.2
 ifeq ($(RELEASE),1.2)
 SLICE_CHECKED ?= $(SLICE_LKG_FINAL)
@@ -546,12 +546,11 @@ include scripts/handoff.mk
 include tb/slice_ports.mk
 
 # SIGN-OFF
-# Both levels to GDS with their ECO stages, release 1.1's scan port ECO and
-# release 1.2's leakage ECOs, signoff of both leakage ECOs' levels, flat
-# timing with the clock and budget checks and the flat floor of the swaps,
-# the scan flush at both levels, the four-state simulation, the slice port
-# checker, the own checks and the hand-off views, all on release 1.2's
-# databases. Each signoff run has a folder of its own, since a run empties
+# Both levels to GDS with their ECO stages, the scan port ECO and the
+# leakage ECOs, signoff of both leakage ECOs' levels, flat timing with the
+# clock and budget checks and the flat floor of the swaps, the scan flush at
+# both levels, the four-state simulation, the slice port checker, the own
+# checks and the hand-off views, all on the leakage ECOs' databases. Each signoff run has a folder of its own, since a run empties
 # its folder.
 SIGNOFF_OUT ?= $(OQE_BUILD)/signoff
 SIGNOFF_CORES ?= 8
@@ -562,22 +561,22 @@ SIGNOFF_TARGETS ?= signoff-slice-1.2 signoff-engine-1.2 flat-checks scan-flush-s
   xsim-slice-final xsim-engine-final slice-ports own-checks handoff
 signoff: $(SIGNOFF_TARGETS)
 
-# Release 1.2's levels, the leakage ECOs'
+# The release's levels, the leakage ECOs'
 signoff-slice-1.2: slice-leakage-abstract
 	$(SIGNOFF) run signoff/oqe_slice_lkg.toml -D build=$(OQE_BUILD) --out $(SIGNOFF_OUT)/oqe_slice_lkg \
 	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The engine's check 'levels' reads the slice's report of the same GDS, so
-# the engine's run follows the slice's; SIGNOFF_ENGINE_1.2_AFTER= (for
-# release 1.1's engine SIGNOFF_ENGINE_AFTER=) runs it alone.
+# the engine's run follows the slice's; SIGNOFF_ENGINE_1.2_AFTER= (for the
+# scan port ECO's engine SIGNOFF_ENGINE_AFTER=) runs it alone.
 SIGNOFF_ENGINE_1.2_AFTER ?= signoff-slice-1.2
 signoff-engine-1.2: engine-leakage $(SIGNOFF_ENGINE_1.2_AFTER)
 	$(MAKE) --no-print-directory engine-leakage-views-check
 	$(SIGNOFF) run signoff/oqe_engine_lkg.toml -D build=$(OQE_BUILD) --out $(SIGNOFF_OUT)/oqe_engine_lkg \
 	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# Release 1.1's slice (also release 1.0's) and engine, and release 1.0's
-# engine, as they were signed off
+# The unswapped slice and the scan port ECO's engine, and the engine before
+# that ECO, under the configurations of releases 1.1 and 1.0
 SIGNOFF_ENGINE_AFTER ?= signoff-slice
 signoff-slice: slice-abstract
 	$(SIGNOFF) run signoff/oqe_slice.toml -D build=$(OQE_BUILD) --out $(SIGNOFF_OUT)/oqe_slice \
@@ -594,8 +593,8 @@ signoff-engine-1.0: engine-final $(SIGNOFF_ENGINE_AFTER)
 	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The budget check reads the tables of all four flat timing sessions.
-# Release 1.2's also reads the flat slack of every cell and holds each
-# swap of the leakage ECOs to its floor there.
+# With the leakage ECOs' levels it also reads the flat slack of every cell
+# and holds each swap to its floor there.
 flat-checks: $(FINAL_AFTER)
 	$(MAKE) --no-print-directory $(VIEWS_CHECK)
 	$(MAKE) --no-print-directory -k -j6 flat-timing clock-insertion $(if $(VT_FLAT_CHECK),flat-cells)

@@ -9,7 +9,7 @@ synth = "$build/oqe_engine/final/1_2_yosys.v"
 odb = "$build/oqe_engine/final/6_final.odb"
 gds = "$build/oqe_engine/final/6_final.gds"
 
-# The slice of releases 1.0 and 1.1
+# The final slice before the leakage ECO
 [[macro]]
 name = "oqe_slice"
 lef = "$build/oqe_slice/views/oqe_slice.lef"

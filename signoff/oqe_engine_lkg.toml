@@ -1,7 +1,7 @@
 include = ["signoff/oqe_engine.limits.toml", "signoff/oqe_engine.power.toml", "signoff/oqe_engine.common.toml"]
 
-# Release 1.2: the scan port ECO's engine of release 1.1 with the leakage
-# ECO (scripts/vt_swap.tcl), against the leakage ECO's slice.
+# The scan port ECO's engine with the leakage ECO (scripts/vt_swap.tcl),
+# against the leakage ECO's slice.
 # -D build=FOLDER reads another build.
 [vars]
 build = "build"
@@ -11,7 +11,7 @@ synth = "$build/oqe_engine_lkg/final/1_2_yosys.v"
 odb = "$build/oqe_engine_lkg/final/6_final.odb"
 gds = "$build/oqe_engine_lkg/final/6_final.gds"
 
-# The slice of release 1.2, and its sign-off for the check 'levels'
+# The leakage ECO's slice, and its sign-off for the check 'levels'
 [[macro]]
 name = "oqe_slice"
 lef = "$build/oqe_slice_lkg/views/oqe_slice.lef"
@@ -27,8 +27,8 @@ keep = ["ports", "pins", "outline", "clock_tree", "logic", "placement"]
 layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 # GOALS
-# Leakage at most 80% of release 1.1's 0.3438 mW (signoff-engine-19), and
-# power no higher than release 1.1's 48.079 mW, both at SS.
+# Set at release 1.2: leakage at most 80% of release 1.1's 0.3438 mW
+# (signoff-engine-19), and power no higher than its 48.079 mW, both at SS.
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.2750

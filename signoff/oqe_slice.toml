@@ -1,6 +1,6 @@
 include = ["signoff/oqe_slice.limits.toml", "signoff/oqe_slice.power.toml", "signoff/oqe_slice.common.toml"]
 
-# The slice of releases 1.0 and 1.1. -D build=FOLDER reads another build.
+# The final slice before the leakage ECO. -D build=FOLDER reads another build.
 [vars]
 build = "build"
 
