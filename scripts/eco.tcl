@@ -266,14 +266,63 @@ append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 # A round that changed nothing keeps the routed wires as they are.
 # The router can stop on a pin that it finds no access point for
-# (DRT-1231), beside wires that were kept. The round then routes every
-# signal net again on the global routes' guides, as a whole route would.
+# (DRT-1231), where kept wires of neighbouring nets cover the pin's access.
+# Those wires are taken out, every net with a pin on a cell within 1.5 um of
+# the pin's cell, and the route runs again, up to five times. Only then
+# does the round route every signal net again on the global routes' guides,
+# which left shorts that the router did not clear in a dense slice.
+proc oqe_free_pin { block message margin } {
+  if { ![regexp {Pin (\S+) does not have access point} $message -> pin] } {
+    return 0
+  }
+  set inst_name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if { $inst == "NULL" } {
+    puts "eco: no instance $inst_name for the pin of DRT-1231"
+    return 0
+  }
+  set reach [expr { round($margin * [$block getDbUnitsPerMicron]) }]
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $reach }]
+  set y0 [expr { [$box yMin] - $reach }]
+  set x1 [expr { [$box xMax] + $reach }]
+  set y1 [expr { [$box yMax] + $reach }]
+  set freed 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if { [$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1 } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+        incr freed
+      }
+    }
+  }
+  puts "eco: DRT-1231 at $pin, $freed nets around its cell routed again"
+  return $freed
+}
+
 if { $changed > 0 } {
-  if { [catch {
+  set attempts 0
+  while { [catch {
     detailed_route -output_drc $::env(REPORTS_DIR)/${eco_to}_drc.rpt -verbose 1 {*}$arguments
   } message] } {
     if { ![string match *DRT-1231* $message] } {
       error $message
+    }
+    incr attempts
+    if { $attempts <= 5 && [oqe_free_pin $block $message 1.5] > 0 } {
+      continue
     }
     set rerouted 0
     foreach net [$block getNets] {
@@ -288,6 +337,7 @@ if { $changed > 0 } {
     }
     puts "eco: DRT-1231 in the incremental route; $rerouted nets routed again in full"
     detailed_route -output_drc $::env(REPORTS_DIR)/${eco_to}_drc.rpt -verbose 1 {*}$arguments
+    break
   }
 } else {
   puts "eco: nothing changed, no detailed routing"
