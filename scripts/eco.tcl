@@ -272,7 +272,8 @@ append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 # does the round route every signal net again on the global routes' guides,
 # which left shorts that the router did not clear in a dense slice.
 proc oqe_free_pin { block message margin } {
-  if { ![regexp {Pin (\S+) does not have access point} $message -> pin] } {
+  if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin] } {
+    puts "eco: no pin named in the router's DRT-1231 message"
     return 0
   }
   set inst_name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
@@ -313,15 +314,23 @@ proc oqe_free_pin { block message margin } {
 }
 
 if { $changed > 0 } {
+  # The error carries only its code, so the pin is read from the log, which
+  # is kept in a string as well.
   set attempts 0
-  while { [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/${eco_to}_drc.rpt -verbose 1 {*}$arguments
-  } message] } {
+  while { 1 } {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/${eco_to}_drc.rpt -verbose 1 {*}$arguments
+    } message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
     if { ![string match *DRT-1231* $message] } {
       error $message
     }
     incr attempts
-    if { $attempts <= 5 && [oqe_free_pin $block $message 1.5] > 0 } {
+    if { $attempts <= 5 && [oqe_free_pin $block $output 1.5] > 0 } {
       continue
     }
     set rerouted 0
