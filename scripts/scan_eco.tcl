@@ -238,6 +238,81 @@ dict for {slice counts} $delays {
   }
 }
 
+# TIE CELLS AT THE SLICE PINS
+# With COMPARE_TILES of 32 the spine holds query_steps[4] at 0, and one tie
+# cell fed the pin of two slices across the spine at 0.29 ns, against the
+# 0.15 ns limit of the slice views. Every slice input whose tie cell stands
+# more than 10 um away gets one of its own beside the pin.
+foreach slice {u_slice_nw u_slice_ne u_slice_sw u_slice_se} {
+  set slice_inst [$block findInst $slice]
+  set west_edge [expr { [[$slice_inst getBBox] xMin] }]
+  set east_edge [expr { [[$slice_inst getBBox] xMax] }]
+  foreach iterm [$slice_inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { $driver == "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [center $iterm] x y
+    lassign [center $driver] tie_x tie_y
+    if { abs($x - $tie_x) + abs($y - $tie_y) <= 10 * $dbu } {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    set name scan_eco_tie_[string range $slice 8 end]_[regsub -all {[^A-Za-z0-9]+} [[$iterm getMTerm] getName] _]
+    set tie [odb::dbInst_create $block $master $name]
+    set tie_net [odb::dbNet_create $block ${name}_net]
+    if { abs($x - $east_edge) < abs($x - $west_edge) } {
+      set place_x [expr { $east_edge + round(0.5 * $dbu) }]
+    } else {
+      set place_x [expr { $west_edge - round(0.5 * $dbu) - [$master getWidth] }]
+    }
+    $tie setLocation $place_x $y
+    $tie setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $tie_net
+    [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+    puts "scan_eco: $slice/[[$iterm getMTerm] getName] from its own [$master getName] $name, was [[$driver getInst] getName]"
+    if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+      set old [$driver getInst]
+      puts "scan_eco: [$old getName] has no load left and is removed"
+      odb::dbInst_destroy $old
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# LONG CLOCK LEAVES
+# One leaf of the spine's crossbar reached 63.4 ps at TT against the 60 ps
+# clock-pin limit (release-9). A leaf buffer with any sink over 60 ps at SS
+# becomes its SLVT twin, which has the same footprint and keeps its wires.
+set slow_leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]] } {
+    continue
+  }
+  set driver [driver_of $net]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      set worst [expr { max($worst, $slew) }]
+    }
+  }
+  set master [[$driver getInst] getMaster]
+  if { $worst > 60.0 && [string match *_ASAP7_75t_L [$master getName]] } {
+    set twin [regsub {_L$} [$master getName] _SL]
+    puts "scan_eco: clock leaf [$net getName] sink slew [format %.1f $worst] ps at SS, [[$driver getInst] getName] [$master getName] -> $twin"
+    replace_cell [[$driver getInst] getName] $twin
+  }
+}
+
 # Only the ECO's own cells move while legalizing.
 set eco_cells [lmap inst [$block getInsts] {
   set name [$inst getName]
