@@ -286,30 +286,55 @@ foreach slice {u_slice_nw u_slice_ne u_slice_sw u_slice_se} {
 }
 
 # LONG CLOCK LEAVES
-# One leaf of the spine's crossbar reached 63.4 ps at TT against the 60 ps
-# clock-pin limit (release-9). A leaf buffer with any sink over 60 ps at SS
-# becomes its SLVT twin, which has the same footprint and keeps its wires.
-set slow_leaves {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]] } {
-    continue
-  }
+# Placement can leave a flop far from the leaf that the tree gives it: the
+# crossbar's head_dest[14] hung 61 um from its leaf buffer at 63.4 ps at TT
+# against the 60 ps clock-pin limit (release-9), and an SLVT leaf buffer
+# gained only 1.3 ps. A sink over 60 ps at SS moves to the leaf of the top
+# tree whose buffer is nearest, if that buffer is at most half as far. Both
+# leaves are routed again.
+proc leaf_driver { net } {
   set driver [driver_of $net]
-  if { $driver == "NULL" } {
-    continue
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    return NULL
   }
-  set worst 0.0
+  return $driver
+}
+set leaves [lmap net [$block getNets] {
+  expr { [string match clknet_leaf_*_clock_tap_* [$net getName]] && [leaf_driver $net] != "NULL" ? $net : [continue] }
+}]
+set clock_nets {}
+foreach net $leaves {
+  lassign [center [leaf_driver $net]] driver_x driver_y
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      set slew [get_property [get_pins [$iterm getName]] slew_max]
-      set worst [expr { max($worst, $slew) }]
+    if { ![$iterm isInputSignal] } {
+      continue
     }
-  }
-  set master [[$driver getInst] getMaster]
-  if { $worst > 60.0 && [string match *_ASAP7_75t_L [$master getName]] } {
-    set twin [regsub {_L$} [$master getName] _SL]
-    puts "scan_eco: clock leaf [$net getName] sink slew [format %.1f $worst] ps at SS, [[$driver getInst] getName] [$master getName] -> $twin"
-    replace_cell [[$driver getInst] getName] $twin
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $pin_name] slew_max]
+    if { $slew <= 60.0 } {
+      continue
+    }
+    lassign [center $iterm] x y
+    set reach [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    set best NULL
+    set best_reach [expr { $reach / 2 }]
+    foreach other $leaves {
+      lassign [center [leaf_driver $other]] other_x other_y
+      set other_reach [expr { abs($x - $other_x) + abs($y - $other_y) }]
+      if { $other ne $net && $other_reach <= $best_reach } {
+        set best $other
+        set best_reach $other_reach
+      }
+    }
+    if { $best == "NULL" } {
+      puts "scan_eco: clock sink $pin_name [format %.1f $slew] ps at SS, no nearer leaf"
+      continue
+    }
+    puts "scan_eco: clock sink $pin_name [format %.1f $slew] ps at SS, [format %.1f [expr { $reach / double($dbu) }]] um from\
+      [$net getName], moved to [$best getName] at [format %.1f [expr { $best_reach / double($dbu) }]] um"
+    $iterm disconnect
+    $iterm connect $best
+    lappend clock_nets $net $best
   }
 }
 
@@ -371,6 +396,11 @@ foreach net [$block getNets] {
     }
   }
   if { $touched } {
+    lappend changed $net
+  }
+}
+foreach net [lsort -unique $clock_nets] {
+  if { [lsearch -exact $changed $net] < 0 } {
     lappend changed $net
   }
 }
