@@ -269,7 +269,7 @@ SLICE_LKG_VIEWS := $(OQE_BUILD)/oqe_slice_lkg/views
 ENGINE_LKG_FINAL := $(OQE_BUILD)/oqe_engine_lkg/final
 SLICE_LKG_FLOW = $(SLICE_FLOW) FLOW_VARIANT=$(LKG_VARIANT)
 ENGINE_LKG_FLOW = $(call orfs,$(ENGINE_WORK),oqe_engine,$(ENGINE_SDC)) SLICE_VIEWS=$(SLICE_LKG_VIEWS) \
-  FLOW_VARIANT=$(LKG_VARIANT)
+  FLOW_VARIANT=$(LKG_VARIANT) VT_SWAP_PRUNE_GUARD=0.5
 VT_SWAP_SCRIPTS := scripts/vt_swap.tcl scripts/vt_footprint.tcl scripts/read_extracted.tcl \
   constraints/oqe_common.sdc
 

@@ -81,6 +81,12 @@ set setup_floors {
   oqe_engine {func 48.3 shift 755.8}
 }
 set floor [dict get $setup_floors $design $mode]
+# The prune steps keep VT_SWAP_PRUNE_GUARD ps (none unless set) above the
+# floor, since the check's timing graph, built anew, read paths of the
+# engine of release-9 0.1 ps below what the prune had read.
+if { $step eq "prune" && [info exists ::env(VT_SWAP_PRUNE_GUARD)] && $::env(VT_SWAP_PRUNE_GUARD) ne "" } {
+  set floor [expr { $floor + $::env(VT_SWAP_PRUNE_GUARD) }]
+}
 
 # A slice cell on a path to or from one of the slice's ports is kept to 100
 # ps: the slice alone times those paths against its budgets, while flat
