@@ -238,6 +238,49 @@ dict for {slice counts} $delays {
   }
 }
 
+# RING OUTPUTS INTO THE SPINE
+# The ring's last slice hands its ring outputs to the spine's ring node a
+# few um away, and the slice's constraints allow that reader a -min of
+# -50 ps. In release-10 the flat budget check read u_slice_se's ring
+# outputs asking -56.1 ps at SS (ring_out_header into
+# u_spine/u_ring_node/ring_out_header), with 1.28 ns of the 1.6 ns maximum
+# to spare. Each slice ring output that the spine reads gets one delay
+# cell in front of all its loads in the spine, placed among them.
+foreach slice {u_slice_nw u_slice_ne u_slice_sw u_slice_se} {
+  foreach iterm [[$block findInst $slice] getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL"
+         || ![string match ring_out* [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    set loads [lmap load [$net getITerms] {
+      expr { [string match u_spine/* [[$load getInst] getName]] && [$load isInputSignal] ? $load : [continue] }
+    }]
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [center $load] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set count [llength $loads]
+    set location [list [expr { $sum_x / $count / $dbu }] [expr { $sum_y / $count / $dbu }]]
+    set name scan_eco_ring_[string range $slice 8 end]_[regsub -all {[^A-Za-z0-9]+} [[$iterm getMTerm] getName] _]
+    set pins [concat {*}[lmap load $loads {
+      get_pins [string map {[ \\[ ] \\]} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }]]
+    if { [llength $pins] != $count } {
+      error "scan_eco: [llength $pins] of $count spine loads of $slice/[[$iterm getMTerm] getName] found by name"
+    }
+    insert_buffer -load_pins $pins -buffer_cell $delay_cell -location $location \
+      -buffer_name $name -net_name ${name}_net
+    puts "scan_eco: $slice/[[$iterm getMTerm] getName] one delay cell $delay_cell in front of $count loads in the spine"
+  }
+}
+
 # TIE CELLS AT THE SLICE PINS
 # With COMPARE_TILES of 32 the spine holds query_steps[4] at 0, and one tie
 # cell fed the pin of two slices across the spine at 0.29 ns, against the
