@@ -713,3 +713,15 @@ Later flat runs
 - ``flat-routed-17``: release 1.2's release run (``runs/release.rst``,
   section "release-8"), every table and report byte for byte that of
   ``flat-routed-16``.
+- ``flat-routed-18`` and ``-19``: release 1.3's first release run
+  (``runs/release.rst``, section "release-9"), on the new layout with
+  ``COMPARE_TILES`` 32: ``func`` +16.6 ps at SS, hold +5.1 ps at FF in
+  ``flat-routed-18``. ``flat-routed-20`` was lost with that run's build.
+- ``flat-routed-21``: the release run ``release-10``: ``func`` +18.7 ps at
+  SS, hold +6.0 ps at FF; the budget check failed on ``u_slice_se``'s ring
+  outputs (hold -56.1 ps at SS against -50).
+- ``flat-routed-22``: ``release-10`` made again from the scan port ECO at
+  commit ``317bacf``, release 1.3: ``func`` +20.0 ps at SS, hold +6.0 ps at
+  FF and +20.5 ps at SS, ``shift`` +756.9 ps at SS and +851.3 ps at FF;
+  latest clock sink 488.9 ps at SS, core clock skew 90.2 and 59.3 ps at SS
+  and FF; all 64 budget checks pass, least margin 2.3 ps.

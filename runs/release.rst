@@ -29,6 +29,8 @@ run             commit        how it ended
                               see below (release 1.0)
 ``release-7``   ``0c2d870``   completed in 5 h 38 min, status 0; slice and ECO engine SIGNOFF PASS; see below (release 1.1)
 ``release-8``   ``978d31f``   completed in 5 h 35 min, status 0; both leakage ECO levels SIGNOFF PASS; see below (release 1.2)
+``release-9``   ``0e2bbfb``   stopped three times and resumed at ``b140549``, ``88aa7f9`` and ``525373c``; cut off at about 03:31 UTC in the engine's leakage ECO, when the machine was shut down, its build lost; see below (release 1.3)
+``release-10``  ``cecaf68``   completed in 3 h 15 min, status 2, the budget check failed; made again from the engine's scan port ECO at ``317bacf`` in 43 min, status 0; both levels SIGNOFF PASS; see below (release 1.3)
 =============== ============= ====================================================
 
 ``release-4``
@@ -560,3 +562,188 @@ on one side (``MISSING``, status 1), with one bit of a GDS flipped outside
 its date records (``DIFFERENT``), with a SPEF whose capacitances were
 changed (``DIFFERENT``), and with a folder missing (status 2); it passed on
 the unchanged files in each case.
+
+``release-9``: release 1.3
+--------------------------
+
+``make -k -j3 signoff`` in a fresh clone of commit ``0e2bbfb``, ``build`` a
+link inside the checkout to an empty folder, started at 21:25 UTC. The
+commit sets ``COMPARE_TILES`` to 32, takes ``pace_free`` out of the front
+end's ready term (``runs/front_ready.rst``) and sets the outlines from the
+new synthesis (slice 83.322 x 196.56 um, engine 196.668 x 401.76 um). The
+slice's supply sources of the new outline (commit ``7ee466d``, written by
+``make engine-power-sources`` on an engine floorplan of the new slice in a
+build of its own) were pulled into the clone at 21:40, before any stage that
+reads them.
+
+First stop. The slice (``slice-final-12``) was routed clean by the flow in
+16 min, but each of its three ECO rounds stopped in the incremental route
+on DRT-1231 at ``u_ring_node/hold_matrix[131]``'s D pin, and the round's
+fallback, every signal net routed again on the guides, stalled at 271, 375
+and 224 shorts on M2 and M3 in the query surface's merge logic::
+
+  5_4_eco: 3311. 308. [DRT-1231] 6800. 1152. 849. 303. 271. 271. ...
+  5_6_eco: 1983. 231. [DRT-1231] 6717. 1000. 921. 243. 224. 224. ...
+
+The run was stopped at 23:27, with the engine in global routing against
+those views. Commit ``9227730``, and ``b140549`` (the error carries only its
+code, so the pin is read from the router's log), make the round take out
+the wires of the nets on cells within 1.5 um of the named pin's cell and
+route again incrementally, up to five times, before the full reroute. The
+run was resumed in the same build at 23:47, from the slice's routed
+database (``slice-final-13``):
+
+========== ============================================== ============
+round      router violations by iteration                  DRT-1231
+========== ============================================== ============
+first      3623, 286, then 4165 ... 263 (stalled)          1, 141 nets freed
+second     3555, 281, 164, 1, 0                           none
+third      2169, 161, 97, 8, 7, 7, 0                      none
+========== ============================================== ============
+
+The slice's flow and views ended at 00:52 UTC, the engine
+(``engine-final-14``), its scan port ECO (``engine-eco-7``), both leakage
+ECOs (``slice-lkg-3``, ``engine-lkg-6``) and every check at 02:00. The
+slice gave SIGNOFF PASS (``signoff-slice-22``); the engine failed two
+checks (``signoff-engine-25``)::
+
+  fail slew/func/SS: 2 pins over; worst u_slice_se/query_steps[4] 0.2911 ns
+    (at most 0.15), u_slice_sw/query_steps[4] 0.2874 ns (at most 0.15)
+  fail slew/func/TT: 63.427 ps (at most 60),
+    u_spine/u_xbar/head_dest[14]$_DFFE_PP_/CLK; 1 of 3660 pins over
+
+With ``COMPARE_TILES`` of 32 the spine holds ``query_steps[4]`` at 0, and
+one ``TIELOx1`` of the query front end drove the pin of three slices across
+the spine; the same figures were read on the engine before the leakage ECO,
+so the swaps did not cause them. The crossbar's clock leaf
+``clknet_leaf_5_clock_tap_2_output`` reached 69.8 ps at SS. Flat timing,
+the budget check, the flat floor of the swaps, the scan flush, the
+four-state runs, the slice port checker and the own checks passed on those
+databases (``flat-routed-18``: ``func`` +16.6 ps at SS, hold +5.1 ps at FF,
+latest sink 503.2 ps, skew 91.0 / 61.9 ps at SS / FF).
+
+Second stop. Commit ``88aa7f9`` adds two steps to the scan port ECO: a
+slice input whose tie cell stands more than 10 um away gets a tie cell of
+its own beside the pin, and a clock leaf buffer with a sink over 60 ps at SS
+becomes its SLVT twin. The run was resumed at 02:25 from the engine's final
+database. The ECO (``engine-eco-8``) gave ``u_slice_ne``, ``u_slice_sw``
+and ``u_slice_se`` their own ``TIELOx1`` at ``query_steps[4]`` and swapped
+``clkbuf_leaf_5_clock_tap_2_output`` to ``BUFx12f_ASAP7_75t_SL``; with the
+scan runs' buffers and delay cells, 49 cells were new or resized and 73 nets
+routed again.
+The leakage ECO ran again on it (``engine-lkg-7``). Its sign-off
+(``signoff-engine-26``) passed ``electrical``, but ``clocks`` still failed::
+
+  fail slew/func/TT: 62.092 ps (at most 60),
+    u_spine/u_xbar/head_dest[14]$_DFFE_PP_/CLK; 1 of 3660 pins over
+
+The flop stands at y 200.5 um, 61 um from its leaf buffer at 139.7 um, so
+the stub's wire, not the buffer, sets the slew; the SLVT buffer gained
+1.3 ps. The leaf ``clknet_leaf_14_clock_tap_3_output`` of the same top tree
+has its buffer 7.7 um from the flop.
+
+Third stop. Commit ``525373c`` replaces the SLVT step: a clock sink over
+60 ps at SS moves to the top tree's leaf whose buffer is nearest, if at most
+half as far, and both leaves are routed again. The run was resumed at
+03:00 from the engine's final database (``engine-eco-9``). It moved
+``head_dest[14]``'s clock pin to that leaf (69.8 ps at SS before); the
+one other sink over 60 ps at SS, ``u_spine/u_pass_control/pass_done_q[0]``
+(66.0 ps), has no leaf at half its distance and stays. The engine's leakage
+ECO (``engine-lkg-8``) then stopped in its check in ``func`` mode at SS::
+
+  vt_swap: FAIL u_spine/u_depth_router/_2604_: setup 48.2 < 48.3 ps; ...
+  Error: vt_swap.tcl, 645 vt_swap: 7 broken rules in func mode at the slow corner
+
+The prune in the same mode and corner had passed those seven cells; the
+check's graph, built anew, read their paths 0.1 ps lower. Commit
+``cecaf68`` has the engine's prune steps keep 0.5 ps above the floor. The
+slice's leakage ECO, whose sessions do not set the guard, was not run
+again: its two results were given new dates (``make -t``), and its
+sign-off ``signoff-slice-24`` of the same database stands. The run was
+resumed at 03:21 with the engine's leakage ECO (``engine-lkg-9``), its
+sign-off and the checks after it.
+
+End. The engine's leakage ECO (``engine-lkg-9``) passed its own checks
+in both modes (worst setup +43.46 ps, hold +5.74 ps in its sessions) and
+was writing its final report at about 03:31 UTC when the machine was shut
+down. ``signoff-engine-27``, the flat checks (``flat-routed-20``) and the
+hand-off views of that engine were not run to their end, and the build was
+lost with the machine; none of its figures after ``engine-lkg-9``'s own
+checks exists. The release run was made again from a clean checkout
+(``release-10``).
+
+``release-10``: release 1.3
+---------------------------
+
+``make -k -j3 signoff`` in a fresh clone of commit ``cecaf68``, ``build`` a
+link inside the checkout to an empty folder, started at 03:47 UTC on a new
+machine and ended at 07:02 UTC with status 2: every target but the budget
+check passed.
+
+The slice (``slice-final-14``) was routed by the flow at 04:30. Its first
+ECO round stopped in the incremental route on DRT-1231 at the same pin as
+in ``release-9``, ``u_ring_node/hold_matrix[131]``'s D; the round took out
+the wires of 140 nets around the cell and routed again, which stalled at
+271 violations (M2 and M3 spacing and shorts) for 65 iterations, and wrote
+its database. The next two rounds routed clean:
+
+========== ============================================== ===================
+round      router violations by iteration                  repairs
+========== ============================================== ===================
+first      3311, 308, DRT-1231; then 3833, 586 ... 271      5 hold buffers
+second     3380, 318, 172, 2, 0                             7 buffers, 26 hold
+                                                            buffers
+third      2619, 197, 126, 5, 0                             1 buffer, 4 hold
+                                                            buffers, 4 delay
+                                                            cells on scan
+                                                            inputs
+========== ============================================== ===================
+
+The slice's flow ended at 05:36 and its views at 05:52; the engine
+(``engine-final-15``) was routed by 06:16 with three clean ECO rounds. The
+scan port ECO (``engine-eco-10``) found no clock sink over 60 ps at SS to
+move and gave ``u_slice_ne``, ``u_slice_sw`` and ``u_slice_se`` each their
+own tie cell at ``query_steps[4]``. Both leakage ECOs (``slice-lkg-4``,
+``engine-lkg-10``) passed their own checks. The slice gave SIGNOFF PASS
+(``signoff-slice-25``, 28 checks), the engine SIGNOFF PASS
+(``signoff-engine-28``, 29 checks). Flat timing (``flat-routed-21``) passed
+in both modes (``func`` +18.7 ps at SS, hold +6.0 ps at FF), as did the
+clock insertion check (latest sink 488.9 ps at SS, skew 90.2 ps), the flat
+floor of the swaps, the scan flush, the four-state runs, the slice port
+checker and the own checks, and the hand-off views were written. The budget
+check failed::
+
+  u_slice_se ring out ring_clk min: asks -56.1 ps, budget -50 ps (-6.1)
+    in func and shift at SS
+
+The hold paths run from ``u_slice_se``'s ``ring_out_header`` register to
+``u_spine/u_ring_node``'s ``ring_out_header`` capture, the shortest of the
+four ring hops, with 1.28 ns of the 1.6 ns maximum unused. Commit
+``317bacf`` adds a step to the scan port ECO: each slice ring output that
+the spine reads gets one ``BUFx2_ASAP7_75t_R`` in front of all its loads in
+the spine, at their centroid. Pulled into the same build, ``make
+engine-scan-eco`` (06:50 to 06:56, ``engine-eco-11``) buffered the 18 ring
+outputs of ``u_slice_se``, with 72 cells new or resized and 114 nets routed
+again (router 113, 3, 1, 0). ``make -k -j3 signoff`` was then run again in
+that build from 14:28 UTC, on the same machine after a session break; it
+remade the stages after the scan port ECO: ``engine-lkg-11``, its
+sign-off ``signoff-engine-29``, ``flat-routed-22``, the scan flush and
+four-state runs on the new engine netlist and the views; the slice's
+stages were up to date, and its sign-off, the checks that read it and the
+own checks were run again on the same databases (``signoff-slice-26``,
+figures as ``signoff-slice-25``). It ended at 15:11 UTC with status 0::
+
+  SIGNOFF PASS oqe_slice_lkg: 28 passed
+  SIGNOFF PASS oqe_engine_lkg: 29 passed
+  flat budgets: PASS, 0 placements over budget, 0 missing or unknown rows,
+    64 interface checks (func and shift at SS and FF, four slices each)
+
+The ring outputs' hold now reads -19.2 ps at SS against -50 (margin
+30.8 ps) and -2.3 ps at FF; their setup uses 829.1 ps of 1600. The engine
+(``engine-lkg-11``): setup +35.8 ps at SS, hold +9.8 ps at FF (``shift``;
++11.4 ps before the delay cells), 14,354 spine cells placed. Flat timing
+(``flat-routed-22``): ``func`` +20.0 ps at SS (+18.7 in
+``flat-routed-21``), hold +6.0 ps at FF and +20.5 ps at SS, ``shift``
++756.9 ps at SS; latest sink 488.9 ps at SS, skew 90.2 / 59.3 ps at SS /
+FF. Least budget margin 2.3 ps (``u_slice_nw`` pass input, setup in
+``func`` at SS).

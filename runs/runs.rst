@@ -55,6 +55,12 @@ run                          level  stage        WNS (ps)  TNS (ps) hold    over
 ``engine-eco-6`` (j)         engine scan ECO     +49.8     0        +10.3   none       0       200.556 x 401.76       14,796
 ``slice-lkg-2`` (j)          slice  leakage ECO  +15.2     0        +4.8    none       0       85.266 x 196.56        22,931
 ``engine-lkg-5`` (j)         engine leakage ECO  +48.4     0        +10.3   none       0       200.556 x 401.76       14,796
+``slice-final-12`` (k)       slice  routed, ECO3 not run   not run  not run none       224 (k) 83.322 x 196.56        see (k)
+``slice-lkg-3`` (k)          slice  leakage ECO  +11.4     0        +8.8    none       0       83.322 x 196.56        21,098
+``engine-lkg-9`` (k)         engine leakage ECO  lost (k)  lost     lost    lost       lost    196.668 x 401.76       lost
+``slice-lkg-4`` (l)          slice  leakage ECO  +10.9     0        +9.3    none       0       83.322 x 196.56        21,050
+``engine-lkg-10`` (l)        engine leakage ECO  +34.8     0        +11.4   none       0       196.668 x 401.76       14,336
+``engine-lkg-11`` (l)        engine leakage ECO  +35.8     0        +9.8    none       0       196.668 x 401.76       14,354
 ============================ ====== ============ ========= ======== ======= ========== ======= ====================== ======
 
 Inputs of each run:
@@ -215,6 +221,36 @@ spare.
   the run) and ``signoff-slice-21`` and ``signoff-engine-24``
   (``--release``, on the run's build) for release 1.2's. Flat timing
   ``flat-routed-17``.
+
+- ``slice-final-12`` and ``-13``, ``engine-final-14``, ``engine-eco-7``
+  to ``-9``, ``slice-lkg-3`` and ``engine-lkg-6`` to ``-9`` (k): the release
+  run ``release-9`` (commit ``0e2bbfb``, resumed at ``b140549``,
+  ``88aa7f9`` and ``525373c``, ``release.rst``), release 1.3.
+  ``slice-final-12``'s three ECO rounds ended with 224 router violations
+  (the DRC column gives the router's count, not sign-off's); the run went on
+  from its route as ``slice-final-13``. ``engine-lkg-6`` (on
+  ``engine-eco-7``) failed ``electrical`` and ``clocks`` in
+  ``signoff-engine-25``, ``engine-lkg-7`` (on ``engine-eco-8``) ``clocks``
+  in ``signoff-engine-26``. Sign-off of the slice: ``signoff-slice-22`` to
+  ``-24``, each SIGNOFF PASS on the same database. ``engine-lkg-9`` (on
+  ``engine-eco-9``) passed the leakage ECO's own checks and was writing its
+  final report when the machine was shut down; its sign-off
+  (``signoff-engine-27``), its flat timing (``flat-routed-20``) and the
+  build were lost. Flat timing ``flat-routed-18`` and ``-19``.
+
+- ``slice-final-14``, ``engine-final-15``, ``engine-eco-10`` and ``-11``,
+  ``slice-lkg-4``, ``engine-lkg-10`` and ``-11`` (l): the release run
+  ``release-10`` (commit ``cecaf68``) and its remake from the scan port ECO
+  at commit ``317bacf`` (``release.rst``), release 1.3. The flow's routed
+  databases ``slice-final-14`` and ``engine-final-15`` and the scan port
+  ECOs are signed off only through the leakage ECOs on them, whose rows
+  give the figures. ``slice-lkg-4`` (on ``slice-final-14``):
+  ``signoff-slice-25`` and ``-26``, SIGNOFF PASS. ``engine-lkg-10`` (on
+  ``engine-eco-10``): ``signoff-engine-28``, SIGNOFF PASS, but the budget
+  check failed on it (``flat-routed-21``, ring outputs of ``u_slice_se``).
+  ``engine-lkg-11`` (on ``engine-eco-11``, which adds the ring outputs'
+  delay cells): ``signoff-engine-29``, SIGNOFF PASS, flat timing and the
+  budget check pass (``flat-routed-22``).
 
 The routed runs' figures are ``signoff``'s, with propagated clocks and
 extracted parasitics, worst over both modes (hold at FF); their inputs and

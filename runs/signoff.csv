@@ -31,19 +31,19 @@ oqe_engine_eco,timed_endpoints,17047
 oqe_engine_eco,wire_length_um,229924
 oqe_engine_lkg,bench_queries_per_kcycle,1000
 oqe_engine_lkg,bench_query_latency_cycles,10
-oqe_engine_lkg,cell_area_um2,2537.75
-oqe_engine_lkg,core_area_um2,79709
-oqe_engine_lkg,die_area_um2,80575.4
+oqe_engine_lkg,cell_area_um2,2497.12
+oqe_engine_lkg,core_area_um2,78163.7
+oqe_engine_lkg,die_area_um2,79013.3
 oqe_engine_lkg,excepted_endpoints,722
 oqe_engine_lkg,exceptions,12
-oqe_engine_lkg,hold_slack_ns,0.010331
+oqe_engine_lkg,hold_slack_ns,0.009762
 oqe_engine_lkg,max_delays_ns,10.943
 oqe_engine_lkg,period_ns,0.943
-oqe_engine_lkg,power_mw,44.8802
-oqe_engine_lkg,setup_slack_ns,0.048352
-oqe_engine_lkg,synth_cells,12177
-oqe_engine_lkg,timed_endpoints,17047
-oqe_engine_lkg,wire_length_um,229924
+oqe_engine_lkg,power_mw,42.4006
+oqe_engine_lkg,setup_slack_ns,0.035817
+oqe_engine_lkg,synth_cells,11869
+oqe_engine_lkg,timed_endpoints,17055
+oqe_engine_lkg,wire_length_um,223515
 oqe_slice,bench_queries_per_kcycle,1000
 oqe_slice,bench_query_latency_cycles,10
 oqe_slice,cell_area_um2,3093.93
@@ -61,16 +61,16 @@ oqe_slice,timed_endpoints,13740
 oqe_slice,wire_length_um,165430
 oqe_slice_lkg,bench_queries_per_kcycle,1000
 oqe_slice_lkg,bench_query_latency_cycles,10
-oqe_slice_lkg,cell_area_um2,3093.93
-oqe_slice_lkg,core_area_um2,16155.8
-oqe_slice_lkg,die_area_um2,16759.9
-oqe_slice_lkg,excepted_endpoints,1088
+oqe_slice_lkg,cell_area_um2,2923.28
+oqe_slice_lkg,core_area_um2,15777.9
+oqe_slice_lkg,die_area_um2,16377.8
+oqe_slice_lkg,excepted_endpoints,1080
 oqe_slice_lkg,exceptions,12
-oqe_slice_lkg,hold_slack_ns,0.004848
+oqe_slice_lkg,hold_slack_ns,0.009349
 oqe_slice_lkg,max_delays_ns,4.715
 oqe_slice_lkg,period_ns,0.943
-oqe_slice_lkg,power_mw,9.99776
-oqe_slice_lkg,setup_slack_ns,0.015178
-oqe_slice_lkg,synth_cells,19412
-oqe_slice_lkg,timed_endpoints,13740
-oqe_slice_lkg,wire_length_um,165430
+oqe_slice_lkg,power_mw,9.39408
+oqe_slice_lkg,setup_slack_ns,0.010894
+oqe_slice_lkg,synth_cells,17161
+oqe_slice_lkg,timed_endpoints,13766
+oqe_slice_lkg,wire_length_um,157685

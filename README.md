@@ -9,13 +9,53 @@ levels: the top level `oqe_engine`, which holds the spine, and the hardened
 slice `oqe_slice`, placed four times as mirrored pairs, with 16
 `fakeram7_64x256` SRAMs in all.
 
-![Routed slice at the frozen outline: the four SRAMs in a column on the west edge, the logic beside them, the M6 supply straps across](doc/images/oqe_slice_routed.png)
+![Routed slice: the four SRAMs in a column on the west edge, the logic beside them, the M6 supply straps across](doc/images/oqe_slice_routed.png)
 
-The picture is the routed slice of run `slice-final-9`, drawn by the flow's
-final report. The routed engine of run `engine-final-11` is in
-`doc/images/oqe_engine_routed.png`: the four slices as blocks, the spine's
-strip and its routing down the middle, the M7 to M9 supply mesh across;
-release 1.1's scan port ECO changes 53 of its cells and 77 of its nets.
+The picture is the routed slice of release 1.3 (run `slice-final-14`),
+drawn by the flow's final report. The routed engine of the same release
+(run `engine-lkg-11`) is in `doc/images/oqe_engine_routed.png`: the four
+slices as blocks, the spine's strip and its routing down the middle, the
+M7 to M9 supply mesh across.
+
+**Release 1.3 is commit `317bacf`.** It has two changes of the RTL, laid
+out in one new run of both levels from synthesis (run `release-10`,
+`runs/release.rst`):
+- `COMPARE_TILES` is 32, the value that the requirements plan (20 before).
+  A full-screen query takes 64 cycles instead of 104, and an aligned
+  256x128-pixel object one cycle instead of two. The slice has 17,161 cells
+  after synthesis (19,412 at 20), and its outline follows that synthesis at
+  54% starting utilization: 83.322 x 196.56 um, the engine 196.668 x
+  401.76 um.
+- `query_ready` stays high while a query of more than one cycle is
+  broadcast with room in the front end (`spine_query_front`; the locked
+  bench's run `large` checks it, `runs/front_ready.rst`).
+
+Every stage of release 1.2's build runs on the new layout: both levels to
+GDS with their three routed ECO rounds, the scan port ECO on the engine,
+both leakage ECOs, sign-off, flat timing, the scan flush, the four-state
+runs, the slice port checker, the own checks and the hand-off views. Run
+`release-10` made them all with one `make signoff` of a clean checkout of
+commit `cecaf68`, `build` a link inside the checkout to an empty folder;
+every target passed but the budget check, where `u_slice_se`'s ring
+outputs asked -56.1 ps of hold at SS against the slice's -50 ps. The
+release commit `317bacf` adds one step to the scan port ECO for it, a
+delay cell in front of the spine's loads of each slice ring output, and the
+same build was made again from that ECO on (`engine-eco-11`): every target
+passes, status 0. The slice gives **SIGNOFF PASS** in both modes
+(`signoff-slice-25`, and `signoff-slice-26` on the same database), the
+engine **SIGNOFF PASS** in both modes (`signoff-engine-29`, with the
+`levels` and `goals` checks), and flat timing, the clock insertion check
+and the budget check pass on both levels together (`flat-routed-22`).
+The first run of the new layout (`release-9`) needed three fixes of the
+flow and `release-10` a fourth, all in the release commit: the routed ECO
+takes out only the wires around a pin that the router finds no access for
+(DRT-1231) before it falls back to a full reroute; the scan port ECO gives
+each slice input held constant by the spine a tie cell of its own, moves a
+clock sink that passes 60 ps at SS to a leaf whose buffer is nearer, and
+puts a delay cell on each slice ring output that the spine reads; and the
+engine's leakage prune keeps 0.5 ps above its setup floor. The leakage
+ECO's floors are still release 1.1's figures. Nothing is pending:
+`signoff/pending` is empty.
 
 **Release 1.2 is commit `978d31f`.** It is release 1.1 with one change,
 a scripted ECO on each routed level that swaps data-path cells to a higher
@@ -126,13 +166,29 @@ bench does it in `reset_both`.
 
 ## Status
 
-The RTL is frozen at commit `d4f2b8c`; no later commit changes `rtl/`. The
-outline is frozen from that RTL's synthesis: slice 85.266 x 196.56 um
-(16,760 um2), engine 200.556 x 401.76 um (80,576 um2), with a 30.024 um
-spine strip and a 4.32 um channel between the slice pairs. Each figure below
+Release 1.3's RTL is that of commit `0e2bbfb` (`COMPARE_TILES` 32 and the
+query ready fix); no later commit changes `rtl/` but the grade's units in
+`rtl/g1150`. Releases 1.0 to 1.2 were built from the RTL of commit
+`d4f2b8c`. The outline follows the synthesis that is laid out: slice
+83.322 x 196.56 um (16,378 um2), engine 196.668 x 401.76 um (79,013 um2),
+with a 30.024 um spine strip and a 4.32 um channel between the slice
+pairs; releases 1.0 to 1.2 had 85.266 and 200.556 um. Each figure below
 names its run; `runs/runs.rst` gives each run's commit and inputs,
 `runs/layout.rst` its layout record and `runs/release.rst` the release runs.
 
+- **Release 1.3** (run `release-10`, `runs/release.rst`): the slice
+  `slice-lkg-4`, the leakage ECO on `slice-final-14`, **SIGNOFF PASS** in
+  both modes (`signoff-slice-25`, 28 checks, `frozen` and `goals` among
+  them): setup +10.9 ps at SS, hold +9.3 ps at FF, 21,050 cells placed,
+  5,240 swapped, leakage 0.748 mW (goal 0.86), power 9.39 mW at SS, static
+  IR drop 0.58%. The engine `engine-lkg-11`, the leakage ECO on
+  `engine-eco-11` (the scan port ECO on `engine-final-15`), **SIGNOFF
+  PASS** in both modes (`signoff-engine-29`, 29 checks, `levels` and
+  `goals` among them): setup +35.8 ps at SS, hold +9.8 ps at FF, 14,354
+  spine cells placed, 3,679 swapped, spine leakage 0.158 mW (goal 0.275),
+  power 42.40 mW at SS (goal 48.079), static IR drop 0.99%. Flat timing of
+  both levels (`flat-routed-22`): `func` +20.0 ps at SS, hold +6.0 ps at
+  FF, `shift` +756.9 ps; all 64 budget checks pass, least margin 2.3 ps.
 - **Release 1.2** (run `release-8`, commit `978d31f`: slice `slice-lkg-2`
   with `signoff-slice-20` and `-21`, engine `engine-lkg-5` with
   `signoff-engine-23` and `-24`, flat timing `flat-routed-17`; every
@@ -224,6 +280,41 @@ Closure work, each class with its run record:
 
 ## Targets and results
 
+Release 1.3, all from run `release-10` and its remake from the scan port
+ECO at the release commit `317bacf`: slice `slice-lkg-4` with its
+sign-off `signoff-slice-25`, engine `engine-lkg-11` with
+`signoff-engine-29`, flat timing of both levels `flat-routed-22`, the own
+checks of the remake. Setup and hold are the worst over both
+modes; the slews are judged by the sign-off's `electrical` and `clocks`
+checks.
+
+| target | limit | slice | engine | both levels flat |
+|---|---|---|---|---|
+| setup slack, 943 ps at SS, 5% OCV, 30 ps uncertainty | at least 0 | +10.9 ps | +35.8 ps at SS | +20.0 ps at SS in `func`; `shift` +756.9 ps |
+| hold slack | at least 0 | +9.3 ps at FF | +9.8 ps at FF | +6.0 ps at FF, +20.5 ps at SS |
+| clock-pin slew at TT | 60 ps | 48.7 ps | 36.5 ps | |
+| port-register skew | 47.15 ps | 19.8 ps | 20.7 ps | |
+| clock insertion, flops and SRAM clock pins, both levels | at most 595 ps | 226.2 ps latency in the slice | 427.4 ps latency of the core clock | latest sink 488.9 ps at SS |
+| core-clock skew across both levels | at most 100 ps | 44.5 ps inside the slice | | 90.2 ps at SS, 59.3 ps at FF |
+| slice budgets in all four placements (`make flat-budgets`) | the slice's constraint set, both modes, SS and FF | | | all 64 interface checks pass, least margin 2.3 ps (`u_slice_nw` pass input, `func` at SS) |
+| DRC, LVS, routing | clean | clean; LVS by pin tracing | clean; LVS by pin tracing | |
+| static IR drop | 1.0% slice, 2.0% engine | 0.58% | 0.99% | |
+| die area (goal) | slice 16,760 um2, engine 80,576 um2 | 16,378 um2 (83.322 x 196.56 um) | 79,013 um2 (196.668 x 401.76 um) | |
+| utilization, slice | starting 54% | 54.0% at the floorplan, 58.3% after repair | | |
+| SLVT share | at most 28% of cells | 5.3% | 1.3% in the spine, 4.7% with the slices | |
+| north-south channel | at most 10 um | | 4.32 um | |
+| cells | planned 24,000 slice, 15,000 spine | 17,161 after synthesis, 21,050 placed, 2,923 um2 | spine 11,869 after synthesis, 14,354 placed, 2,497 um2 | |
+| leakage at SS (goal of the leakage ECO) | slice 0.86 mW, spine 0.275 mW | 0.748 mW | 0.158 mW in the spine | |
+| power at SS, `workload` run | slice 10.738 mW, engine 48.079 mW (goals) | 9.39 mW | 42.40 mW | |
+| full-screen query | | 64 cycles (`COMPARE_TILES` 32) | | |
+| throughput, objects within 128x64 pixels | 1000 queries per kilocycle | 1000 (bench `+test=workload`) | 1000 | |
+| query latency, oldest query | at most 14 cycles | 10 (bench `+test=latency`) | 10 | |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | |
+
+The tables below are those of releases 1.1 and 1.2, on the RTL of commit
+`d4f2b8c` with `COMPARE_TILES` 20 and the outline of 85.266 um.
+
 Release 1.1, all from run `release-7` (commit `0c2d870`): slice
 `slice-final-10` with its sign-off `signoff-slice-16`, the ECO's engine
 `engine-eco-5` with `signoff-engine-19`, flat timing of both levels
@@ -285,6 +376,14 @@ restated here.
 ## Closed and open
 
 Closed:
+- release 1.3: `COMPARE_TILES` 32 and `query_ready` through a lone
+  multi-cycle broadcast, each with a test that fails before the change
+  (`runs/front_ready.rst`), the outline from the new synthesis, and one new
+  layout of both levels through every stage of the build, with SIGNOFF PASS
+  at both levels, flat timing, the clock, budget and swap checks, the scan
+  flush, the four-state runs, the slice port checker, the own checks and
+  the hand-off views (`release-10` and its remake from the scan port ECO
+  at `317bacf`);
 - RTL freeze (commit `d4f2b8c`) and the frozen outlines of the lock's goals,
   met at both levels;
 - both levels at the frozen outline to GDS with three routed ECO rounds
@@ -365,7 +464,6 @@ Open: nothing is pending. Known weaknesses:
   which runs beside signoff, catches two of them in scratch runs, and one
   (survivor 107, `request_armed` through a core reset) is shown unreachable
   by argument only (`runs/mutants.rst`);
-- one SRAM's clock lead is 28.4 ps, under the tap report's 40 ps;
 - the margins are small in places: core-clock skew across both levels
   92.9 ps at SS against 100, the engine's clock-pin slew 55.7 ps at TT
   against 60 (a 62 um leaf stub to two synchronizer flops, which only a
@@ -379,10 +477,27 @@ Open: nothing is pending. Known weaknesses:
   path at +16.5 ps and its slice pin the closest to the 0.15 ns slew
   limit (0.132 ns); the ECO routes the changed nets as the router gives
   them and does not choose their layers or spacing;
-- the ECO's delay cell counts are fixed in its script from release 1.0's
-  flat figures, its session times `func` only, and its `[frozen]` table
-  names the five cells that it moved in this database: a new engine from
-  synthesis needs the ECO derived again, or the budgets met in its flow;
+- the scan port ECO's delay cell counts are fixed in its script from
+  release 1.0's flat figures and its session times `func` only; on release
+  1.3's new engine the budget check passes with them (`flat-routed-22`),
+  but they were not derived again, and `signoff/oqe_engine_eco.toml`'s
+  `[frozen]` exceptions name release 1.1's cells (it is run only for
+  release 1.1, at commit `0c2d870`);
+- the tie cells at the slice pins and the far clock sink are repaired in
+  the scan port ECO on the routed engine, not before routing: the engine's
+  flow shares one tie cell across the spine (`engine-final-15`), and in
+  `release-9` its placement left one crossbar flop 61 um from its leaf
+  buffer, 63.4 ps at TT (in `release-10` no sink passed 60 ps and none
+  moved);
+- the ring outputs' delay cells are placed by the scan port ECO on the
+  routed engine at a fixed size (one `BUFx2_ASAP7_75t_R` per output read by
+  the spine, 18 on `u_slice_se`); the flow's hold repair does not see the
+  slice's `-min` budgets, so only the flat budget check tells that they
+  suffice (least ring output hold margin 30.8 ps at SS, `flat-routed-22`);
+- in the slice's first routed ECO round of `release-10` the route after the
+  DRT-1231 step stalled at 271 violations; the second and third rounds
+  cleared them, and nothing but the sign-off's routing check tells that the
+  last round ends clean;
 - the flow's macro check does not test the 48 nm pin grid
   (`runs/ci_checks.rst`);
 - the flow's ECO sessions have the slow and fast corners only, and the
@@ -408,18 +523,18 @@ Each check below is a script of the project, seen to fail once on a bad input
 
 | check | command | record | result |
 |---|---|---|---|
-| scan shift simulation through every chain | `make scan-flush-slice`, `make scan-flush-engine` | `runs/scan_flush.rst` | `slice-lkg-2`: 4 chains of 476, 798, 798, 799 flops with 89 lockup latches pass; `engine-lkg-5`: all 20 chains pass, 227 lockup latches in the spine (`release-8`; the same on release 1.1's `slice-final-10` and `engine-eco-5` in `release-7`) |
-| four-state reset simulation (Icarus) | `make xsim` (in CI), `make xsim-slice-final`, `make xsim-engine-final` | `runs/four_state.rst` | RTL and the swapped netlists of `slice-lkg-2` and `engine-lkg-5`: three runs pass at each (`release-8`; release 1.1's in `release-7`) |
-| slice port rules on every bench run | `make slice-ports` (in CI) | `runs/bench_resets.rst`, `runs/mutants.rst` | 12 runs, 4 slices, no violation (`release-8`) |
-| flat timing, both levels, both modes, SS and FF | `make -j4 flat-timing` | `runs/flat_timing.rst` | PASS in all four sessions (`flat-routed-17`, release 1.2; `flat-routed-12`, release 1.1): `func` setup +16.5 ps at SS, hold +7.2 ps at FF in both |
-| slice budgets in every placement, both modes, SS and FF | `make flat-budgets` | `runs/scan_eco.rst` (fails on `flat-routed-8`, 8 placements over budget), `runs/leakage_eco.rst` (fails on a table without one slice's rows, 16 rows missing; fails on `flat-routed-13` and `-14`) | PASS, 64 interface checks (release 1.2 `flat-routed-17`, least margin 2.4 ps; release 1.1 `flat-routed-12`) |
-| flat floor of every leakage swap, both levels, both modes at SS | `make vt-flat-check` | `runs/leakage_eco.rst` (fails on a table with one swapped cell's slack set to 12 ps) | PASS (`flat-routed-17`) |
+| scan shift simulation through every chain | `make scan-flush-slice`, `make scan-flush-engine` | `runs/scan_flush.rst` | `slice-lkg-4`: 4 chains of 476, 801, 802, 802 flops pass; `engine-lkg-11`: all 20 chains pass (remake of `release-10` at `317bacf`) |
+| four-state reset simulation (Icarus) | `make xsim` (in CI), `make xsim-slice-final`, `make xsim-engine-final` | `runs/four_state.rst` | RTL and the swapped netlists of `slice-lkg-4` and `engine-lkg-11`: three runs pass at each (remake of `release-10`) |
+| slice port rules on every bench run | `make slice-ports` (in CI) | `runs/bench_resets.rst`, `runs/mutants.rst` | 12 runs, 4 slices, no violation (remake of `release-10`) |
+| flat timing, both levels, both modes, SS and FF | `make -j4 flat-timing` | `runs/flat_timing.rst` | PASS in all four sessions (`flat-routed-22`, release 1.3): `func` setup +20.0 ps at SS, hold +6.0 ps at FF |
+| slice budgets in every placement, both modes, SS and FF | `make flat-budgets` | `runs/scan_eco.rst` (fails on `flat-routed-8`, 8 placements over budget), `runs/leakage_eco.rst` (fails on a table without one slice's rows, 16 rows missing; fails on `flat-routed-13` and `-14`), `runs/release.rst` (fails on `flat-routed-21`, `u_slice_se`'s ring outputs 6.1 ps over their hold budget) | PASS, 64 interface checks (release 1.3 `flat-routed-22`, least margin 2.3 ps) |
+| flat floor of every leakage swap, both levels, both modes at SS | `make vt-flat-check` | `runs/leakage_eco.rst` (fails on a table with one swapped cell's slack set to 12 ps) | PASS (`flat-routed-22`) |
 | footprints of threshold-voltage twins | `make vt-footprint-test` (in CI) | `runs/leakage_eco.rst` | six pairs answered as known: three twins alike, three other pairs differ |
-| clock insertion 595 ps and skew 100 ps, both levels | `make clock-insertion` | `runs/flat_timing.rst`, `runs/clock_tree.rst` | PASS (`flat-routed-17`, and `flat-routed-12` for release 1.1): latest sink 484.8 ps, skew 92.9 ps at SS and 62.5 ps at FF |
-| SLVT share, each level and together | `make slvt-share` | `runs/own_checks.rst` | release 1.2: slice 5.3%, spine 1.8%, together 4.8% (`release-8`); release 1.1: 24.1%, 12.3%, 22.5% (`release-7`) |
-| slice feed points against the engine's via stacks | `make feed-points` | `runs/own_checks.rst` | 288 of 288 per net in all four slices (`release-8`) |
-| utilization, channel, floorplan and scan | `make final-floorplan`, `make slice-check` | `runs/own_checks.rst`, `runs/ci_checks.rst` | slice 58.0%, chains as above; engine channel 4.32 um, 20 chains (`release-8`) |
-| SRAM clock lead and hold buffers | `reports/.../sram_clock_taps.rpt`, `scripts/hold_buffers.py` | `runs/layout.rst` | `slice-final-10` (bit for bit `slice-final-9`): leads 28.4 (below 40), 53.1, 45.3, 52.0 ps; 1,409 hold buffers, none on an SRAM input |
+| clock insertion 595 ps and skew 100 ps, both levels | `make clock-insertion` | `runs/flat_timing.rst`, `runs/clock_tree.rst` | PASS (`flat-routed-22`): latest sink 488.9 ps at SS, skew 90.2 ps |
+| SLVT share, each level and together | `make slvt-share` | `runs/own_checks.rst` | release 1.3: slice 5.3%, spine 1.3%, together 4.7% (remake of `release-10`) |
+| slice feed points against the engine's via stacks | `make feed-points` | `runs/own_checks.rst` | 288 of 288 per net in all four slices (remake of `release-10`) |
+| utilization, channel, floorplan and scan | `make final-floorplan`, `make slice-check` | `runs/own_checks.rst`, `runs/ci_checks.rst` | slice 58.3%, chains as above; engine channel 4.32 um, 20 chains (remake of `release-10`) |
+| SRAM clock lead | `reports/.../sram_clock_taps.rpt` | `runs/layout.rst` | `slice-final-14`: leads 58.5, 42.5, 53.2, 47.4 ps, each at least 40 |
 | query latency | bench `+test=latency` | `runs/bench_first.rst` | 10 cycles |
 | a build's release databases against another build's, file by file, dates aside | `make build-compare REF_BUILD=FOLDER` | `runs/release.rst` (fails on a missing swap table, a GDS with one bit flipped, a SPEF with changed capacitances, a missing folder) | `release-8` against `release-7`: release 1.1's 25 files the same; against the development runs: 24 of 26 the same, the other two explained there |
 
@@ -434,18 +549,18 @@ and time, and Python 3 with pytest (`.ci/run` installs what is missing).
 |---|---|
 | `make GRADE=1150 ...` | the same targets for the 1.15 GHz grade, in `build/g1150`: `make GRADE=1150 test` (the grade's benches, mutants and coverage, early sign-off, four-state run, slice port checker on a tree with the grade's units, `grade-designs-check` and `grade-lockstep`), `make GRADE=1150 timing` (placed timing with failing path classes and SLVT share), `make GRADE=1150 flat-placed` (both placed levels flat, ideal clocks), `make GRADE=1150 signoff` (both levels to GDS and `signoff run` of `signoff/oqe_*_1150.toml`, flat, scan, four-state and own checks; not yet run) |
 | `make test` | the CI checks (`.ci/run` runs it and `make GRADE=1150 test` side by side): lock, design, bench and coverage at both levels, mutants, the model's tests, the four-state simulation, the slice through global placement with the flow checks and the floorplan check, `signoff run --early` at both levels, and the leakage ECO's footprint comparison test |
-| `make -j3 signoff` | release 1.2 from committed files: both levels to GDS with their ECO rounds (release 1.0's databases), the scan port ECO on the engine (release 1.1's), both leakage ECOs (`make slice-leakage`, `make slice-leakage-abstract`, `make engine-leakage`), `signoff run` of both swapped levels (`signoff-slice-1.2`, `signoff-engine-1.2`), flat timing with the clock and budget checks and the flat floor of the swaps (`flat-checks`), the scan flush, the four-state simulations, the slice port checker, the own checks and the hand-off views, all on release 1.2's databases |
+| `make -j3 signoff` | release 1.3 from committed files: both levels to GDS with their ECO rounds, the scan port ECO on the engine, both leakage ECOs (`make slice-leakage`, `make slice-leakage-abstract`, `make engine-leakage`), `signoff run` of both swapped levels (`signoff-slice-1.2`, `signoff-engine-1.2`), flat timing with the clock and budget checks and the flat floor of the swaps (`flat-checks`), the scan flush, the four-state simulations, the slice port checker, the own checks and the hand-off views, all on the leakage ECOs' databases |
 | release 1.1 | `make signoff-slice signoff-engine` signs off release 1.1's slice and engine (`signoff/oqe_slice.toml`, `signoff/oqe_engine_eco.toml`); `make flat-checks own-checks scan-flush-slice scan-flush-engine xsim-slice-final xsim-engine-final handoff RELEASE=1.1` runs the checks on them, into `build/flat_1.1`, `build/dft_1.1` and `build/handoff_1.1`; or `make signoff` in a checkout of commit `0c2d870` |
 | release 1.0 | `make signoff-engine-1.0` signs off release 1.0's engine (`signoff/oqe_engine.toml`, `build/signoff/oqe_engine`), and the checks as for release 1.1 with `RELEASE=1.0`; or `make signoff` in a checkout of commit `5fc8b4d` |
 | `make slice-final`, `make engine-final` | each level to GDS: synthesis, floorplan, placement, clock tree, global and detailed routing, three routed ECO rounds (`scripts/eco.tcl`; the second and third on the parasitics that `scripts/eco_extract.tcl` extracts, with the port budgets measured again by `scripts/eco_budgets.tcl`, the third with delay cells by `scripts/eco_delay_cells.tcl`) and the final stage; the engine starts from the routed slice's views (`make slice-abstract`) and restarts from synthesis when their content changes |
-| `make engine-scan-eco` | release 1.1's scan port ECO (`scripts/scan_eco.tcl`) on a copy of the engine's final database, in the flow variant `scan_eco`, with the flow's final report and merge after it; results in `build/oqe_engine_eco/final/` |
-| `make slice-leakage`, `make slice-leakage-abstract`, `make engine-leakage` | release 1.2's leakage ECOs (`scripts/vt_swap.tcl`) on copies of release 1.1's final slice and ECO engine, in the flow variant `leakage`, one session for each step, mode and corner, with the flow's final report and merge after each; the slice's views of one corner a session; results in `build/oqe_slice_lkg/` and `build/oqe_engine_lkg/final/`, with the swaps in `vt_swaps.tsv`; the engine's ECO reads flat timing's slack of each cell and each slice pin's budget margin (`make flat-cells` on the swapped slice and release 1.1's engine, into `build/flat_leakage_start`); `SLICE_LKG_AFTER=` and `ENGINE_LKG_AFTER=` start them on the databases already in the build |
+| `make engine-scan-eco` | the scan port ECO (`scripts/scan_eco.tcl`: the scan runs to the slices, a tie cell of its own at each slice input held constant, far clock sinks to a nearer leaf) on a copy of the engine's final database, in the flow variant `scan_eco`, with the flow's final report and merge after it; results in `build/oqe_engine_eco/final/` |
+| `make slice-leakage`, `make slice-leakage-abstract`, `make engine-leakage` | the leakage ECOs (`scripts/vt_swap.tcl`) on copies of the final slice and ECO engine, in the flow variant `leakage`, one session for each step, mode and corner, with the flow's final report and merge after each; the slice's views of one corner a session; results in `build/oqe_slice_lkg/` and `build/oqe_engine_lkg/final/`, with the swaps in `vt_swaps.tsv`; the engine's ECO reads flat timing's slack of each cell and each slice pin's budget margin (`make flat-cells` on the swapped slice and release 1.1's engine, into `build/flat_leakage_start`); `SLICE_LKG_AFTER=` and `ENGINE_LKG_AFTER=` start them on the databases already in the build |
 | `make vt-flat-check`, `make vt-footprint-test` | the flat floor of every swap of both leakage ECOs, read from `make flat-cells` on both swapped levels; the footprint comparison of the leakage ECO against pairs whose answer is known (in `make test`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of both levels with manifests, in `build/handoff/` |
 | `make build-compare REF_BUILD=FOLDER` | compares the release databases, netlists, SPEF, views and swap tables of `build/` with another build's, file by file, a SPEF's and a GDS's dates aside (`scripts/build_compare.py`); fails on any file that differs or is missing on one side |
 | `make commit-dates` | gives a checkout laid anew over a kept build its commits' dates, so that only changed stages run again |
 | `make engine-power-sources` | the supply feed points of both levels, written into `signoff/*.power.toml` |
-| `signoff run signoff/oqe_slice_lkg.toml`, then `signoff/oqe_engine_lkg.toml` | sign-off of release 1.2's slice and engine; `signoff/oqe_slice.toml` and `signoff/oqe_engine_eco.toml` for release 1.1's, `signoff/oqe_engine.toml` for release 1.0's engine; the slice's configurations include `signoff/oqe_slice.common.toml`, the engine's `signoff/oqe_engine.common.toml` |
+| `signoff run signoff/oqe_slice_lkg.toml`, then `signoff/oqe_engine_lkg.toml` | sign-off of the release's slice and engine (the leakage ECOs' levels); `signoff/oqe_slice.toml` and `signoff/oqe_engine_eco.toml` for the levels before it, as release 1.1 signed them off, `signoff/oqe_engine.toml` for release 1.0's engine; the slice's configurations include `signoff/oqe_slice.common.toml`, the engine's `signoff/oqe_engine.common.toml` |
 | `make -j4 flat-timing`, `make clock-insertion`, `make flat-budgets` | flat timing of both levels, clock insertion and skew, and the slice's budgets against it, which fails where any placement asks more than a budget in either mode at SS or FF, and where a table lacks any of the four slices or any interface of the slice's constraint set; `make flat-export` writes the engine's netlist and estimated SPEF from its global route for a run before detailed routing |
 | `make own-checks`, `make scan-flush-slice`, `make scan-flush-engine`, `make xsim` | the layout checks, the scan shift simulations and the four-state simulation; the checks of the final databases first make both levels' final stages, and `FINAL_AFTER=` runs them on the databases in the build (`SIGNOFF_ENGINE_AFTER=`, `ENGINE_AFTER=` and `HANDOFF_AFTER=` do the same for the engine's sign-off, its flow and the hand-off views) |
 | `make input-transition-probe` | the slack that the slice's inputs lose by input transition, behind the 150 ps limit of its views |
