@@ -146,8 +146,8 @@ Frame start protocol
 2. Write the settings of the new frame.
 3. Send the frame-start flit.
 4. Read status until the start count has moved on. From then on every query and
-   depth block sent belongs to the new frame. A query accepted earlier is
-   answered from the surface of the pass before.
+   depth block sent belongs to the new frame. Each query is answered from
+   the surface in place when it was accepted.
 
 A reset of either domain before step 4 ends can withdraw or cancel the start
 without moving the start count. The GPU then begins again at step 1, and after
