@@ -725,3 +725,6 @@ Later flat runs
   FF and +20.5 ps at SS, ``shift`` +756.9 ps at SS and +851.3 ps at FF;
   latest clock sink 488.9 ps at SS, core clock skew 90.2 and 59.3 ps at SS
   and FF; all 64 budget checks pass, least margin 2.3 ps.
+- ``flat-routed-23``: release 1.3's release run ``release-11`` (commit
+  ``317bacf``), every table and report byte for byte that of
+  ``flat-routed-22``.

@@ -31,6 +31,7 @@ run             commit        how it ended
 ``release-8``   ``978d31f``   completed in 5 h 35 min, status 0; both leakage ECO levels SIGNOFF PASS; see below (release 1.2)
 ``release-9``   ``0e2bbfb``   stopped three times and resumed at ``b140549``, ``88aa7f9`` and ``525373c``; cut off at about 03:31 UTC in the engine's leakage ECO, when the machine was shut down, its build lost; see below (release 1.3)
 ``release-10``  ``cecaf68``   completed in 3 h 15 min, status 2, the budget check failed; made again from the engine's scan port ECO at ``317bacf`` in 43 min, status 0; both levels SIGNOFF PASS; see below (release 1.3)
+``release-11``  ``317bacf``   completed in 3 h 7 min, status 0; both levels SIGNOFF PASS, bit for bit ``release-10`` made again; see below (release 1.3)
 =============== ============= ====================================================
 
 ``release-4``
@@ -747,3 +748,29 @@ The ring outputs' hold now reads -19.2 ps at SS against -50 (margin
 +756.9 ps at SS; latest sink 488.9 ps at SS, skew 90.2 / 59.3 ps at SS /
 FF. Least budget margin 2.3 ps (``u_slice_nw`` pass input, setup in
 ``func`` at SS).
+
+``release-11``: release 1.3
+---------------------------
+
+``make -k -j3 signoff`` in a fresh clone of the release commit ``317bacf``,
+``build`` a link inside the checkout to an empty folder, started at 14:33
+UTC, beside the remake of ``release-10`` for its first 38 minutes, and
+ended at 17:40 UTC with status 0::
+
+  SIGNOFF PASS oqe_slice_lkg: 28 passed; not applicable: lock, antenna,
+    rebuilt, levels, faults, record
+  SIGNOFF PASS oqe_engine_lkg: 29 passed; not applicable: lock, antenna,
+    rebuilt, faults, record
+  flat budgets: PASS, 0 placements over budget, 0 missing or unknown rows,
+    64 interface checks (func and shift at SS and FF, four slices each)
+
+Runs: ``slice-final-15``, ``slice-lkg-5`` (``signoff-slice-27``),
+``engine-final-16``, ``engine-eco-12``, ``engine-lkg-12``
+(``signoff-engine-30``), ``flat-routed-23``. The slice's three ECO rounds
+repeated ``release-10``'s router counts, the first round's stall at 271
+violations included. Of the 103 databases, netlists, views, swap lists,
+flat tables and reports of both levels compared with those of
+``release-10``'s remake (``cmp``), the five SPEF files differ, in their
+``*DATE`` line only; the sign-off reports differ in the simulations' run
+times only. The hand-off manifests in ``runs/handoff/`` are this run's; its
+GDS files differ from the remake's in their date records.

@@ -61,6 +61,8 @@ run                          level  stage        WNS (ps)  TNS (ps) hold    over
 ``slice-lkg-4`` (l)          slice  leakage ECO  +10.9     0        +9.3    none       0       83.322 x 196.56        21,050
 ``engine-lkg-10`` (l)        engine leakage ECO  +34.8     0        +11.4   none       0       196.668 x 401.76       14,336
 ``engine-lkg-11`` (l)        engine leakage ECO  +35.8     0        +9.8    none       0       196.668 x 401.76       14,354
+``slice-lkg-5`` (l)          slice  leakage ECO  +10.9     0        +9.3    none       0       83.322 x 196.56        21,050
+``engine-lkg-12`` (l)        engine leakage ECO  +35.8     0        +9.8    none       0       196.668 x 401.76       14,354
 ============================ ====== ============ ========= ======== ======= ========== ======= ====================== ======
 
 Inputs of each run:
@@ -251,6 +253,11 @@ spare.
   ``engine-lkg-11`` (on ``engine-eco-11``, which adds the ring outputs'
   delay cells): ``signoff-engine-29``, SIGNOFF PASS, flat timing and the
   budget check pass (``flat-routed-22``).
+  ``slice-final-15``, ``engine-final-16``, ``engine-eco-12``,
+  ``slice-lkg-5`` and ``engine-lkg-12``: the release run ``release-11``
+  (commit ``317bacf``), each database bit for bit its namesake of
+  ``release-10``'s remake; sign-off ``signoff-slice-27`` and
+  ``signoff-engine-30``, flat timing ``flat-routed-23``.
 
 The routed runs' figures are ``signoff``'s, with propagated clocks and
 extracted parasitics, worst over both modes (hold at FF); their inputs and

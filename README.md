@@ -33,27 +33,30 @@ out in one new run of both levels from synthesis (run `release-10`,
 Every stage of release 1.2's build runs on the new layout: both levels to
 GDS with their three routed ECO rounds, the scan port ECO on the engine,
 both leakage ECOs, sign-off, flat timing, the scan flush, the four-state
-runs, the slice port checker, the own checks and the hand-off views. Run
-`release-10` made them all with one `make signoff` of a clean checkout of
-commit `cecaf68`, `build` a link inside the checkout to an empty folder;
-every target passed but the budget check, where `u_slice_se`'s ring
-outputs asked -56.1 ps of hold at SS against the slice's -50 ps. The
-release commit `317bacf` adds one step to the scan port ECO for it, a
-delay cell in front of the spine's loads of each slice ring output, and the
-same build was made again from that ECO on (`engine-eco-11`): every target
-passes, status 0. The slice gives **SIGNOFF PASS** in both modes
-(`signoff-slice-25`, and `signoff-slice-26` on the same database), the
-engine **SIGNOFF PASS** in both modes (`signoff-engine-29`, with the
-`levels` and `goals` checks), and flat timing, the clock insertion check
-and the budget check pass on both levels together (`flat-routed-22`).
-The first run of the new layout (`release-9`) needed three fixes of the
-flow and `release-10` a fourth, all in the release commit: the routed ECO
-takes out only the wires around a pin that the router finds no access for
+runs, the slice port checker, the own checks and the hand-off views, all
+from one `make signoff` of a clean checkout of the release commit with
+`build` a link inside the checkout to an empty folder (run `release-11`,
+3 h 7 min, status 0). The slice gives **SIGNOFF PASS** in both modes
+(`signoff-slice-27`), the engine **SIGNOFF PASS** in both modes
+(`signoff-engine-30`, with the `levels` and `goals` checks), and flat
+timing, the clock insertion check and the budget check pass on both
+levels together (`flat-routed-23`). Every database, netlist, swap list,
+sign-off figure (the simulations' run times aside) and flat table of
+`release-11` is bit for bit that of `release-10` (a clean checkout of
+`cecaf68`) made again in its build from the scan port ECO at the release
+commit, whose run names the figures below give: slice `slice-lkg-4`
+(`signoff-slice-25`), engine `engine-lkg-11` (`signoff-engine-29`), flat
+`flat-routed-22`; the GDS and SPEF files differ in their date records
+only.
+
+Against release 1.2 the flow has four more steps: the routed ECO takes
+out only the wires around a pin that the router finds no access for
 (DRT-1231) before it falls back to a full reroute; the scan port ECO gives
 each slice input held constant by the spine a tie cell of its own, moves a
 clock sink that passes 60 ps at SS to a leaf whose buffer is nearer, and
-puts a delay cell on each slice ring output that the spine reads; and the
-engine's leakage prune keeps 0.5 ps above its setup floor. The leakage
+puts a delay cell in front of the spine's loads of each slice ring output;
+and the engine's leakage prune keeps 0.5 ps above its setup floor
+(`runs/release.rst` gives the runs that called for them). The leakage
 ECO's floors are still release 1.1's figures. Nothing is pending:
 `signoff/pending` is empty.
 
@@ -176,7 +179,9 @@ pairs; releases 1.0 to 1.2 had 85.266 and 200.556 um. Each figure below
 names its run; `runs/runs.rst` gives each run's commit and inputs,
 `runs/layout.rst` its layout record and `runs/release.rst` the release runs.
 
-- **Release 1.3** (run `release-10`, `runs/release.rst`): the slice
+- **Release 1.3** (run `release-10` made again from the scan port ECO at
+  `317bacf`, and bit for bit the release run `release-11`,
+  `runs/release.rst`): the slice
   `slice-lkg-4`, the leakage ECO on `slice-final-14`, **SIGNOFF PASS** in
   both modes (`signoff-slice-25`, 28 checks, `frozen` and `goals` among
   them): setup +10.9 ps at SS, hold +9.3 ps at FF, 21,050 cells placed,
@@ -280,11 +285,13 @@ Closure work, each class with its run record:
 
 ## Targets and results
 
-Release 1.3, all from run `release-10` and its remake from the scan port
-ECO at the release commit `317bacf`: slice `slice-lkg-4` with its
-sign-off `signoff-slice-25`, engine `engine-lkg-11` with
-`signoff-engine-29`, flat timing of both levels `flat-routed-22`, the own
-checks of the remake. Setup and hold are the worst over both
+Release 1.3 (commit `317bacf`), from run `release-10` made again from the
+scan port ECO at that commit: slice `slice-lkg-4` with its sign-off
+`signoff-slice-25`, engine `engine-lkg-11` with `signoff-engine-29`, flat
+timing of both levels `flat-routed-22`, the own checks of the same build.
+The release run `release-11`, a clean checkout of `317bacf`, gives each
+figure again, bit for bit (`slice-lkg-5`, `engine-lkg-12`,
+`signoff-slice-27`, `signoff-engine-30`, `flat-routed-23`). Setup and hold are the worst over both
 modes; the slews are judged by the sign-off's `electrical` and `clocks`
 checks.
 
@@ -382,8 +389,7 @@ Closed:
   layout of both levels through every stage of the build, with SIGNOFF PASS
   at both levels, flat timing, the clock, budget and swap checks, the scan
   flush, the four-state runs, the slice port checker, the own checks and
-  the hand-off views (`release-10` and its remake from the scan port ECO
-  at `317bacf`);
+  the hand-off views (`release-11`, from a clean checkout of `317bacf`);
 - RTL freeze (commit `d4f2b8c`) and the frozen outlines of the lock's goals,
   met at both levels;
 - both levels at the frozen outline to GDS with three routed ECO rounds
