@@ -555,9 +555,9 @@ and time, and Python 3 with pytest (`.ci/run` installs what is missing).
 |---|---|
 | `make GRADE=1150 ...` | the same targets for the 1.15 GHz grade, in `build/g1150`: `make GRADE=1150 test` (the grade's benches, mutants and coverage, early sign-off, four-state run, slice port checker on a tree with the grade's units, `grade-designs-check` and `grade-lockstep`), `make GRADE=1150 timing` (placed timing with failing path classes and SLVT share), `make GRADE=1150 flat-placed` (both placed levels flat, ideal clocks), `make GRADE=1150 signoff` (both levels to GDS and `signoff run` of `signoff/oqe_*_1150.toml`, flat, scan, four-state and own checks; not yet run) |
 | `make test` | the CI checks (`.ci/run` runs it and `make GRADE=1150 test` side by side): lock, design, bench and coverage at both levels, mutants, the model's tests, the four-state simulation, the slice through global placement with the flow checks and the floorplan check, `signoff run --early` at both levels, and the leakage ECO's footprint comparison test |
-| `make -j3 signoff` | release 1.3 from committed files: both levels to GDS with their ECO rounds, the scan port ECO on the engine, both leakage ECOs (`make slice-leakage`, `make slice-leakage-abstract`, `make engine-leakage`), `signoff run` of both swapped levels (`signoff-slice-1.2`, `signoff-engine-1.2`), flat timing with the clock and budget checks and the flat floor of the swaps (`flat-checks`), the scan flush, the four-state simulations, the slice port checker, the own checks and the hand-off views, all on the leakage ECOs' databases |
-| release 1.1 | `make signoff-slice signoff-engine` signs off release 1.1's slice and engine (`signoff/oqe_slice.toml`, `signoff/oqe_engine_eco.toml`); `make flat-checks own-checks scan-flush-slice scan-flush-engine xsim-slice-final xsim-engine-final handoff RELEASE=1.1` runs the checks on them, into `build/flat_1.1`, `build/dft_1.1` and `build/handoff_1.1`; or `make signoff` in a checkout of commit `0c2d870` |
-| release 1.0 | `make signoff-engine-1.0` signs off release 1.0's engine (`signoff/oqe_engine.toml`, `build/signoff/oqe_engine`), and the checks as for release 1.1 with `RELEASE=1.0`; or `make signoff` in a checkout of commit `5fc8b4d` |
+| `make -j3 signoff` | release 1.3 from committed files: both levels to GDS with their ECO rounds, the scan port ECO on the engine, both leakage ECOs (`make slice-leakage`, `make slice-leakage-abstract`, `make engine-leakage`), `signoff run` of both swapped levels (`signoff-slice-1.2`, `signoff-engine-1.2`), flat timing with the clock and budget checks and the flat floor of the swaps (`flat-checks`), the scan flush, the four-state simulations, the slice port checker, the own checks and the hand-off views, all on the leakage ECOs' databases (`RELEASE=1.2`, the default, names this build, which releases 1.2 and 1.3 share) |
+| release 1.1 | `make signoff` in a checkout of commit `0c2d870`. In this tree, outside `make signoff` and CI, `make signoff-slice signoff-engine` runs release 1.1's configurations (`signoff/oqe_slice.toml`, `signoff/oqe_engine_eco.toml`, whose `[frozen]` table names release 1.1's cells) on this tree's levels before the leakage ECOs, and `make flat-checks own-checks scan-flush-slice scan-flush-engine xsim-slice-final xsim-engine-final handoff RELEASE=1.1` the checks, into `build/flat_1.1`, `build/dft_1.1` and `build/handoff_1.1` |
+| release 1.0 | `make signoff` in a checkout of commit `5fc8b4d`. In this tree, outside `make signoff` and CI, `make signoff-engine-1.0` runs release 1.0's configuration (`signoff/oqe_engine.toml`) on this tree's engine before the scan port ECO, and the checks run as for release 1.1 with `RELEASE=1.0` |
 | `make slice-final`, `make engine-final` | each level to GDS: synthesis, floorplan, placement, clock tree, global and detailed routing, three routed ECO rounds (`scripts/eco.tcl`; the second and third on the parasitics that `scripts/eco_extract.tcl` extracts, with the port budgets measured again by `scripts/eco_budgets.tcl`, the third with delay cells by `scripts/eco_delay_cells.tcl`) and the final stage; the engine starts from the routed slice's views (`make slice-abstract`) and restarts from synthesis when their content changes |
 | `make engine-scan-eco` | the scan port ECO (`scripts/scan_eco.tcl`: the scan runs to the slices, a tie cell of its own at each slice input held constant, far clock sinks to a nearer leaf) on a copy of the engine's final database, in the flow variant `scan_eco`, with the flow's final report and merge after it; results in `build/oqe_engine_eco/final/` |
 | `make slice-leakage`, `make slice-leakage-abstract`, `make engine-leakage` | the leakage ECOs (`scripts/vt_swap.tcl`) on copies of the final slice and ECO engine, in the flow variant `leakage`, one session for each step, mode and corner, with the flow's final report and merge after each; the slice's views of one corner a session; results in `build/oqe_slice_lkg/` and `build/oqe_engine_lkg/final/`, with the swaps in `vt_swaps.tsv`; the engine's ECO reads flat timing's slack of each cell and each slice pin's budget margin (`make flat-cells` on the swapped slice and release 1.1's engine, into `build/flat_leakage_start`); `SLICE_LKG_AFTER=` and `ENGINE_LKG_AFTER=` start them on the databases already in the build |
