@@ -310,34 +310,34 @@ the first budgets gave it. The shift mode takes the same ``-min`` values; its
 ``-max`` budgets were all met with over 178 ps to spare and stand.
 
 Times in ps. "Asked" is the worst placement's figure in ``flat-routed-1``.
-The last two columns come from the last flat run of both levels
-(``flat-routed-12``: ``engine-eco-5`` with ``slice-final-10``, both of the
-release run ``release-7``, all in ``func``): the worst of the four
-placements against ``-max`` (at SS) and against ``-min`` (at SS or FF),
-with the placement, and the worst instance's flat slack through the
-interface, setup at SS and hold at FF. ``make flat-budgets`` checks both
-modes at both corners and fails on any placement over budget; in that run
-it passes all 64 checks.
+The last two columns come from the flat run of the delivered layout
+(``flat-routed-23``: ``engine-lkg-12`` with ``slice-lkg-5``, both of the
+release run ``release-11`` of release 1.3, all in ``func``): the worst of
+the four placements against ``-max`` (at SS) and against ``-min`` (at SS
+or FF), with the placement, and the worst instance's flat slack through
+the interface, setup at SS and hold at FF. ``make flat-budgets`` checks
+both modes at both corners and fails on any placement over budget. In that
+run it passes all 64 checks.
 
 =================== ==== ================ ================ =============== ======================= ================
 interface           dir  before -max/-min asked -max/-min  after -max/-min worst -max / -min       flat setup/hold
 =================== ==== ================ ================ =============== ======================= ================
-depth               in   440 / -20        472.9 / -24.4    **475 / -25**   407.4 SW / +8.5 NW      +290.3 / +67.9
-``depth_written``   out  400 / -60        193.3 / +35.3    400 / -60       203.4 NW / +23.2 SE     +426.2 / +101.3
-query               in   400 / -20        455.9 / +67.2    **460** / -20   406.4 NE / +14.6 SW     +160.5 / +76.8
-count               out  360 / -60        238.7 / -54.6    360 / -60       222.2 SE / +8.1 SE      +472.0 / +58.7
-crossbar            in   280 / +10        453.4 / -14.1    **455 / -15**   258.9 SW / +16.0 NW     +298.0 / +69.7
-crossbar            out  240 / -30        308.8 / -8.1     **310** / -30   266.2 SE / +30.4 SW     +447.8 / +59.7
-``xbar_in_ready``   out  700 / -30        598.7 / +77.0    700 / -30       458.4 NE / +83.4 SE     +276.7 / +100.7
-pass control        in   290 / +10        336.8 / +46.8    **340** / +10   238.6 SE / +53.8 NW     +529.6 / +96.0
-pass control        out  250 / -30        136.9 / -14.1    250 / -30       143.0 NE / +0.2 SW      +612.3 / +23.1
-ring                in   1600 / -10       468.1 / +39.1    1600 / -10      457.9 SE / +27.1 SW     +3136.6 / +56.1
-ring                out  1600 / -50       730.2 / -13.6    1600 / -50      619.8 NE / -45.4 SE     +3136.6 / +46.0
-``core_rst_n``      in   420 / -20        378.5 / +86.5    420 / -20       260.1 NE / +44.3 SW     +427.6 / +115.6
-scan, core chains   in   425 / -50        617.6 / +14.9    **620** / -50   599.2 NW / +13.8 SW     +16.5 / +68.0
-scan, ring chain    in   425 / -50        594.3 / +6.4     **595** / -50   566.2 NW / +10.8 SE     +16.5 / +68.0
-scan, core chains   out  375 / -50        596.3 / +14.2    **600** / -50   562.1 NE / +42.2 SE     +180.8 / +95.3
-scan, ring chain    out  375 / -50        597.0 / +33.4    **600** / -50   543.8 NE / +46.3 SE     +180.8 / +95.3
+depth               in   440 / -20        472.9 / -24.4    **475 / -25**   469.6 SE / +3.0 NE      +177.6 / +61.7
+``depth_written``   out  400 / -60        193.3 / +35.3    400 / -60       185.9 SW / +35.8 NE     +442.5 / +110.2
+query               in   400 / -20        455.9 / +67.2    **460** / -20   456.6 NE / +5.5 SW      +138.7 / +66.5
+count               out  360 / -60        238.7 / -54.6    360 / -60       293.9 NE / +2.1 NW      +377.3 / +57.7
+crossbar            in   280 / +10        453.4 / -14.1    **455 / -15**   397.1 SE / +23.8 NW     +237.2 / +82.1
+crossbar            out  240 / -30        308.8 / -8.1     **310** / -30   306.1 SE / +11.8 NW     +344.6 / +45.7
+``xbar_in_ready``   out  700 / -30        598.7 / +77.0    700 / -30       643.9 SE / +60.2 NE     +73.4 / +100.2
+pass control        in   290 / +10        336.8 / +46.8    **340** / +10   337.7 NW / +16.0 SW     +419.0 / +51.2
+pass control        out  250 / -30        136.9 / -14.1    250 / -30       97.5 NW / +1.0 NE       +576.5 / +30.3
+ring                in   1600 / -10       468.1 / +39.1    1600 / -10      560.9 SE / +46.9 SE     +2912.1 / +79.8
+ring                out  1600 / -50       730.2 / -13.6    1600 / -50      829.1 NE / -19.2 SE     +2912.1 / +53.3
+``core_rst_n``      in   420 / -20        378.5 / +86.5    420 / -20       400.2 NW / +21.3 SW     +291.3 / +90.9
+scan, core chains   in   425 / -50        617.6 / +14.9    **620** / -50   601.0 NW / +18.8 SW     +20.1 / +79.6
+scan, ring chain    in   425 / -50        594.3 / +6.4     **595** / -50   586.9 NE / +21.1 SE     +20.1 / +79.6
+scan, core chains   out  375 / -50        596.3 / +14.2    **600** / -50   588.8 NE / +41.3 SE     +82.6 / +90.7
+scan, ring chain    out  375 / -50        597.0 / +33.4    **600** / -50   595.6 NE / +35.6 SE     +82.6 / +90.7
 =================== ==== ================ ================ =============== ======================= ================
 
 Bold figures changed, or miss. Crossbar inputs include ``xbar_out_ready``;
@@ -350,15 +350,16 @@ hold buffers and missed by 174.2 ps, and the crossbar inputs' hold missed by
 7.9 ps. Both levels are now built against the revised set. In
 ``flat-routed-2`` the functional scan inputs of the north slices still
 missed, by 8.8 ps, over about 206 um of wire from the engine's south edge.
-Release 1.0 (``flat-routed-8``) had positive flat slack everywhere, but the
-ring chain's scan input at ``u_slice_nw`` arrived at 602.2 ps against 595,
-its scan output asked 603.6 ps against 600, and in ``shift`` the south
-slices' scan inputs arrived up to 24.0 ps before their ``-min`` of 0. The
-set was not revised for them: release 1.1's scan port ECO on the engine
-(scan port ECO record) brings every placement within it. In ``shift`` the
-scan inputs' worst is now +10.5 ps (``u_slice_se``, ring chain, at FF)
-against their ``-min`` of 0, and the ring outputs' -45.4 ps (``u_slice_se``,
-at SS) against -50.
+The set was not revised again. Where the engine's scan runs later asked
+more of the scan interfaces, the engine's scan port ECO brings every
+placement within the set (scan port ECO record).
+
+In release 1.3 the least margin is 2.3 ps, at ``u_slice_nw``'s pass-control
+input against its ``-max`` at SS, followed by the query inputs (3.4 ps at
+``u_slice_ne``) and the crossbar outputs (3.9 ps at ``u_slice_se``). In
+``shift`` the scan inputs' worst is +17.0 ps (``u_slice_sw``, core chains,
+at FF) against their ``-min`` of 0, and the ring outputs read -19.2 ps
+(``u_slice_se``, at SS) against -50.
 
 What was checked
 ~~~~~~~~~~~~~~~~

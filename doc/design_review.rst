@@ -109,12 +109,12 @@ First round
        points per net matching the engine's stacks in all four placements,
        on ``slice-place-2`` with ``engine-place-2`` (commit ``f8a5b00``, run
        record "Own layout checks", section "Feed points") and on the global
-       route of ``engine-final-1`` (commit ``a12c184``). At the frozen
-       outline: slice ``signoff`` ir 0.32% with the via-stack points as its
-       sources (``signoff-slice-14`` on ``slice-final-9``), and ``make
-       feed-points`` finds 288 of 288 points per net in all four placements
-       of ``engine-final-11`` (both of the release run ``release-6``,
-       commit ``5fc8b4d``)
+       route of ``engine-final-1`` (commit ``a12c184``). In release 1.3:
+       slice ``signoff`` ir 0.58% with the via-stack points as its sources
+       (``signoff-slice-27`` on ``slice-lkg-5``), and ``make feed-points``
+       finds 288 of 288 points per net in all four placements of
+       ``engine-lkg-12`` (both of the release run ``release-11``, commit
+       ``317bacf``)
    * - R9
      - The macro's Liberty gives 2.85 mW per SRAM clocked every cycle, above
        the 2 mW estimate; adding 2 mW more would count it twice.
@@ -125,7 +125,10 @@ First round
        for the slice's four SRAMs (1.2 mW each on average, all gated by chip
        enable), within the Liberty's 2.85 mW clocked every cycle and below 2 mW
        per SRAM; total slice power 10.7 mW at SS, run ``signoff-slice-2``
-       on ``slice-final-2`` (commit ``a12c184``)
+       on ``slice-final-2`` (commit ``a12c184``). In release 1.3: 4.80 mW
+       for the four SRAMs and 9.39 mW for the slice at SS
+       (``signoff-slice-27`` on ``slice-lkg-5``, release run
+       ``release-11``)
    * - R10
      - One worst context for the slice constraints puts ``-min`` 130 ps late
        for the north pair, which then misses flat hold at FF.
@@ -158,12 +161,13 @@ First round
        flat-budgets``, failing on any placement over budget in either mode
        at SS or FF) finds 8 placements of the scan interfaces over budget,
        the north ring chain's by 7.2 and 3.6 ps and the south scan inputs'
-       shift ``-min`` by up to 24.0 ps. After release 1.1's scan port ECO on
-       the engine, run ``flat-routed-12`` (``engine-eco-5`` with
-       ``slice-final-10``, release run ``release-7``, commit ``0c2d870``):
-       all 64 interface checks pass, and flat timing passes both modes at
-       SS and FF (setup +16.5 ps at SS, hold +7.2 ps at FF, skew 92.9 ps at
-       SS)
+       shift ``-min`` by up to 24.0 ps, which the engine's scan port ECO
+       then mended. In release 1.3, run ``flat-routed-23`` (``engine-lkg-12``
+       with ``slice-lkg-5``, release run ``release-11``, commit
+       ``317bacf``): all 64 interface checks pass, every interface's hold
+       holds at FF (depth inputs +61.7 ps, crossbar inputs +82.1 ps), and
+       flat timing passes both modes at SS and FF (setup +20.0 ps at SS,
+       hold +6.0 ps at FF, skew 90.2 ps at SS)
    * - R11
      - A 50 ps hold on 1,056 SRAM inputs a slice needs about 5,300 hold
        buffers, a fifth of the slice's cells.
@@ -177,9 +181,11 @@ First round
        repair 2,324 hold buffers, none of them on a chain that ends at an SRAM
        input, 715 on scan inputs only (``scripts/hold_buffers.py``); 2,328
        after the routed ECO (``slice-final-2``, commit ``a12c184``). At the
-       frozen outline (``slice-final-4``, commit ``f4c6d1d``) the leads are
-       28.4, 53.1, 45.3 and 52.0 ps, so the first misses the tap report's
-       40 ps; 1,409 hold buffers, none on an SRAM input
+       outline of releases 1.0 to 1.2 (``slice-final-4``, commit
+       ``f4c6d1d``) the leads were 28.4, 53.1, 45.3 and 52.0 ps, so the first
+       missed the tap report's 40 ps. In release 1.3 (``slice-final-15`` of
+       the release run ``release-11``, commit ``317bacf``) they are 58.5,
+       42.5, 53.2 and 47.4 ps, each at least 40
 
 Second round
 ------------
@@ -285,11 +291,13 @@ run.
        in SIGNOFF PASS.
      - medium
      - ``make GRADE=1150 signoff`` in a build folder of its own; CI runs the
-       released tests and the grade's side by side; the released netlists
-       and databases are compared with release-8's.
+       released tests and the grade's side by side; the released build is
+       made and signed off with the shared scripts as the grade changed
+       them.
      - CI on both grades; ``relchk-12`` (1.06 GHz synthesis byte for byte
-       release-8's); ``make build-compare`` of a fresh release 1.2 build
-       (open)
+       release-8's, before release 1.3); the release run ``release-11`` of
+       release 1.3 (``make signoff`` of a clean checkout of ``317bacf``,
+       SIGNOFF PASS at both levels)
    * - V1
      - The scan ports take the 50 ps clock term of a spine register, which
        they do not have; the scan output's 660 ps leaves the chain's last

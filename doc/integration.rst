@@ -9,18 +9,12 @@ the interface specification and the behaviour in the specification. These
 notes say what the chip must provide at the engine's edge and what it may
 expect there.
 
-The outline is frozen at 200.556 x 401.76 um for the engine and 85.266 x
-196.56 um for each slice. Every measured figure stands in the table of
-section `Measured figures`_ with its run, all of them from the layouts at
-the frozen outline of release 1.2 (``slice-lkg-2`` and ``engine-lkg-5``,
-release 1.1's levels through the leakage ECO, run ``release-8``). Release
-1.2 swaps data-path cells of both levels to higher threshold voltages and
-changes no port, pin, outline, place or wire. What a chip sees change from
-release 1.1: leakage and power (the engine 44.88 mW at SS against 48.08),
-and the engine's timing views on paths through swapped cells, whose arcs
-are slower by what the sign-off's slack shows (setup at SS +48.35 ps
-against +49.78); the LEF is the same. The leakage ECO record gives
-release 1.1's figures beside release 1.2's.
+The outline is 196.668 x 401.76 um for the engine and 83.322 x 196.56 um
+for each slice, as the hand-off LEFs give it. Every measured figure stands in
+the table of section `Measured figures`_ with its run. All of them come from
+release 1.3 (commit ``317bacf``), made by its release run ``release-11``. The
+delivered levels are the slice ``slice-lkg-5`` and the engine
+``engine-lkg-12``, each the leakage ECO on its level's routed layout.
 
 Hand-off views
 --------------
@@ -70,24 +64,26 @@ Pins and layers
 Every signal pin of the engine is on M5, 0.024 um wide and 0.192 um deep, on
 the M5 track grid (0.048 um pitch, offset 0.012 um), and lies on the north or
 south edge within the spine's strip, between the slice pairs. Each group
-spreads its pins evenly over its part of the strip in name order. The
-positions below are those of the pin script at the frozen outline, where the
-strip runs from x = 86.266 um and is 28.024 um wide. The LEF of the hand-off
-is the reference.
+spreads its pins evenly over its part of the strip in name order. The pin
+script starts the strip at the slice width plus 1 um, which is x = 84.322 um,
+and makes it 28.024 um wide. Each pin then moves to the nearest track, so the
+first pin's centre is at 84.300 um. The table gives the centres of each
+group's first and last pin in the engine's LEF of the hand-off, which is the
+reference.
 
 ====== ============================================= ====== ===================
 edge   ports                                         pins   x (um)
 ====== ============================================= ====== ===================
-north  ``depth_valid``, ``depth_ready``,             203    86.268 to 114.300
+north  ``depth_valid``, ``depth_ready``,             203    84.300 to 112.332
        ``depth_data``
-south  ``query_valid``, ``query_ready``,             56     86.268 to 94.668
+south  ``query_valid``, ``query_ready``,             56     84.300 to 92.748
        ``query_data``
-south  ``result_valid``, ``result_ready``,           32     95.244 to 99.708
+south  ``result_valid``, ``result_ready``,           32     93.276 to 97.788
        ``result_data``
-south  ``core_clk``, ``core_rst_n``, ``ring_clk``,   4      100.284 to 101.964
+south  ``core_clk``, ``core_rst_n``, ``ring_clk``,   4      98.316 to 99.996
        ``ring_rst_n``
-south  ``ring_in_*``, ``ring_out_*``                 36     102.540 to 107.580
-south  ``scan_enable``, ``scan_in``, ``scan_out``,   42     108.108 to 114.300
+south  ``ring_in_*``, ``ring_out_*``                 36     100.572 to 105.612
+south  ``scan_enable``, ``scan_in``, ``scan_out``,   42     106.188 to 112.332
        ``test_mode``
 ====== ============================================= ====== ===================
 
@@ -141,10 +137,11 @@ the GPU's registers are clocked 595 ps after the point at which the chip's
 tree branches to the engine, the branch to the engine's port needs 595 ps
 less the engine's mean insertion.
 
-The Liberty model of the engine gives the minimum and maximum clock tree path
-at each clock pin. The minimum counts to the slices' clock pins and leaves out
-the slices' own trees, so the chip balances against the flat figures
-instead.
+The Liberty model of the engine gives a minimum and a maximum clock tree
+path at each clock pin, 225.9 and 235.8 ps for a rising ``core_clk`` at SS.
+Both lie near the arrival at the slices' clock pins and far below the
+arrivals at the registers of either level (section `Measured figures`_), so
+the chip balances against the flat figures instead.
 
 Supply
 ------
@@ -183,25 +180,32 @@ Scan
 
 The engine has 20 scan chains, each with its own ``scan_in`` and
 ``scan_out`` bit and never joined to another inside the engine. Every chain
-holds flops of one clock only, so a chain needs no lockup latch. The ASAP7
-scan flops drive their scan output from QN, so a chain with an odd number of
-flops returns its input inverted.
+holds flops of one clock only, so no chain needs a lockup latch between
+clocks. The ASAP7 scan flops drive their scan output from QN, so a chain with
+an odd number of flops returns its input inverted.
 
 ============================= =========== ============ =============================
 ``scan_in`` bits              level       clock        flops
 ============================= =========== ============ =============================
 ``4*s``                       slice ``s`` ``ring_clk`` 476 in every slice
-``4*s + 1`` to ``4*s + 3``    slice ``s`` ``core_clk`` 798, 798, 799 in every slice
+``4*s + 1`` to ``4*s + 3``    slice ``s`` ``core_clk`` 801, 802, 802 in every slice
 16                            spine       ``ring_clk`` 58
-17 to 19                      spine       ``core_clk`` 1,116, 1,117, 1,117
+17 to 19                      spine       ``core_clk`` 1,116, 1,116, 1,117
 ============================= =========== ============ =============================
 
 Slice ``s`` is 0 for NW, 1 for NE, 2 for SW and 3 for SE. The lengths are
-those of ``slice-final-10`` and ``engine-eco-5``, and the hand-off's
-netlist is the reference. After the clock tree the chains are ordered again
-along its leaves, with a lockup latch (``DLLx1_ASAP7_75t_R``) where a chain
-passes to a leaf that its hold check cannot wait for: 89 in each slice and
-227 in the spine. A latch adds no shift cycle.
+traced by ``make scan-flush-engine`` in the release run ``release-11``
+through the netlists of ``slice-lkg-5`` and ``engine-lkg-12``, the same files
+as the hand-off's, and written to ``build/dft/engine/chains.txt``. Its shift
+simulation (``build/dft/engine/flush.log``) sees each chain's output follow
+its input by that many cycles. Chains 1, 5, 9, 13 and 19 have an odd length,
+so they return their input inverted.
+
+After the clock tree the chains are ordered again along its leaves, with a
+lockup latch (``DLLx1_ASAP7_75t_R``) where a chain passes to a leaf that its
+hold check cannot wait for. Each slice has 81 of them (30, 21, 17 and 13 on
+its chains 0 to 3) and the spine 237 (115, 116 and 6 on chains 17 to 19). A
+latch adds no shift cycle.
 
 - In the chip each pair of bits goes to a tester channel, or chains are
   joined into longer ones. Join only chains of one clock, or put a lockup
@@ -211,7 +215,8 @@ passes to a leaf that its hold check cannot wait for: 89 in each slice and
   10 ns. The shift constraints give every port 3 ns of the 10 ns cycle on
   each side (``constraints/oqe_engine.shift.sdc``), counted from the mean
   arrival of the chain's own clock.
-- The longest chain sets the shift length, 1,117 cycles or 11.17 us at 10 ns.
+- The longest chain, 19, sets the shift length of 1,117 cycles, or 11.17 us
+  at 10 ns.
 - ``test_mode`` opens every clock gate and takes both resets around their
   synchronizers. The tester moves ``core_rst_n`` and ``ring_rst_n`` only
   while the clocks are stopped.
@@ -290,8 +295,10 @@ the core until the pass ends, and the handshake holds the offers.
 Measured figures
 ----------------
 
-Every figure below comes from the layouts at the frozen outline. Those marked
-*estimate* rest on the SRAM's typical-only model.
+Every figure below comes from release 1.3's layouts as the release run
+``release-11`` built them. Those marked *estimate* rest on the SRAM's
+typical-only model. Clock arrivals are midway between the early and the late
+derated arrival, as the clock insertion check and the sign-off count them.
 
 .. list-table::
    :header-rows: 1
@@ -301,57 +308,60 @@ Every figure below comes from the layouts at the frozen outline. Those marked
      - value
      - run
    * - ``core_clk`` insertion to every flop and SRAM of both levels, SS
-     - 391.9 to 484.8 ps, mean 437.2 (limit 595)
-     - ``flat-routed-17``
+     - 398.7 to 488.9 ps, mean 444.0 (limit 595)
+     - ``flat-routed-23``
    * - the same at FF
-     - 248.8 to 311.3 ps, mean 276.5
-     - ``flat-routed-17``
+     - 249.3 to 308.6 ps, mean 281.0
+     - ``flat-routed-23``
    * - ``ring_clk`` insertion, SS and FF
-     - 341.6 to 376.5 ps, mean 349.8; 209.7 to 245.5 ps, mean 221.5
-     - ``flat-routed-17``
+     - 322.0 to 372.0 ps, mean 341.2, at SS and 198.2 to 248.5 ps, mean
+       216.1, at FF
+     - ``flat-routed-23``
    * - ``core_clk`` skew across both levels, SS and FF
-     - 92.9 ps and 62.5 ps (limit 100)
-     - ``flat-routed-17``
+     - 90.2 ps and 59.3 ps (limit 100)
+     - ``flat-routed-23``
    * - spine flops and latches, ``core_clk`` at SS
-     - 400.8 to 454.9 ps, mean 419.1
-     - ``flat-routed-17``
+     - 406.3 to 467.7 ps, mean 427.4
+     - ``flat-routed-23``
    * - slice flops and SRAMs, ``core_clk`` at SS, mean of each placement
-     - 439.2 (NE), 439.7 (NW), 447.9 (SE), 448.6 (SW) ps
-     - ``flat-routed-17``
+     - 448.6 (NE), 449.6 (NW), 450.8 (SE), 451.6 (SW) ps
+     - ``flat-routed-23``
    * - SRAM clock lead over the flops that drive its inputs, ``core_clk``
-     - 25.8 to 54.8 ps at SS, 20.3 to 34.8 ps at FF
-     - ``flat-routed-17``
+     - 31.6 to 56.4 ps at SS, 18.6 to 32.6 ps at FF
+     - ``flat-routed-23``
    * - slice's own tree, ``core_clk`` latency at its port registers, SS
-     - 222.7 ps, with the port driven by ``BUFx4_ASAP7_75t_R``
-     - ``signoff-slice-20`` (layout ``slice-lkg-2``)
+     - 226.2 ps, with the port driven by ``BUFx4_ASAP7_75t_R``
+     - ``signoff-slice-27`` (layout ``slice-lkg-5``)
    * - engine's tree up to the slices' clock pins, ``core_clk`` at SS
-     - about 216 to 226 ps, the slices' means less the slice's own 222.7 ps
-     - ``flat-routed-17``, ``signoff-slice-20``
+     - 234.2 ps at the north slices and 236.3 ps at the south ones (derated
+       early and late arrivals 217.8 to 252.8 ps)
+     - ``flat-routed-23``
    * - engine's clock latency at its port registers, ``core_clk`` at SS
-     - 419.1 ps; port skew 14.0 ps, and 18.9 ps at FF, the worst corner (limit 47.15)
-     - ``signoff-engine-23`` (layout ``engine-lkg-5``)
+     - 427.4 ps, with a port skew of 20.7 ps at SS, the worst corner, and
+       11.1 ps at FF (limit 47.15)
+     - ``signoff-engine-30`` (layout ``engine-lkg-12``)
    * - static IR drop, slice
-     - 0.31% (1.9 mV) of its 1.0%, *estimate*
-     - ``signoff-slice-20``
+     - 0.58% (3.67 mV) of its 1.0%, *estimate*
+     - ``signoff-slice-27``
    * - static IR drop, engine
-     - 0.95% (6.0 mV) of its 2.0%, *estimate*
-     - ``signoff-engine-23``
+     - 0.99% (6.21 mV) of its 2.0%, *estimate*
+     - ``signoff-engine-30``
    * - feed points of the engine
      - 45 a net on M9, 43.2 um apart
-     - ``signoff-engine-23``
+     - ``signoff-engine-30``
    * - power at SS, ``workload`` bench run
-     - 44.88 mW, of which the spine 4.89 mW (the engine's total less the 39.99 mW that it counts for its four slices) and each slice 10.00 mW and its four SRAMs 4.83 mW, *estimate*; leakage 0.168 mW in the spine and 0.759 mW a slice (release 1.1: 48.08 mW)
-     - ``signoff-engine-23``, ``signoff-slice-20``
+     - 42.40 mW, *estimate*. The spine takes 4.82 mW (the engine's total
+       less the 37.58 mW that it counts for its four slices), each slice
+       9.39 mW and the slice's four SRAMs 4.80 mW of that. Leakage is
+       0.158 mW in the spine and 0.748 mW a slice.
+     - ``signoff-engine-30``, ``signoff-slice-27``
    * - scan chain lengths
      - see section `Scan`_
-     - ``slice-lkg-2``, ``engine-lkg-5``
+     - ``slice-lkg-5``, ``engine-lkg-12``
 
-Both levels give SIGNOFF PASS in both modes, in the release run
-``release-8`` of release 1.2 (runs ``signoff-slice-20`` and
-``signoff-engine-23``, each level under its leakage ECO configuration)
-and again with the release bars on the same databases
-(``signoff-slice-21`` and ``signoff-engine-24``). Release 1.1's levels
-passed in ``release-7`` (``signoff-slice-16``, ``signoff-engine-19``).
-Flat timing across both levels passes in both modes at SS and FF, and so
-do the clock insertion check and the budget check of the slice's
-interfaces in all four placements (run ``flat-routed-17``).
+Both levels give SIGNOFF PASS in both modes in the release run
+``release-11`` (``signoff-slice-27`` and ``signoff-engine-30``, each level
+under its leakage ECO configuration). Flat timing across both levels passes
+in both modes at SS and FF, and so do the clock insertion check and the
+budget check of the slice's interfaces in all four placements
+(``flat-routed-23``).

@@ -270,5 +270,6 @@ Records: ``layout.rst`` (the routed runs and their sign-off),
 ``slice_compare_tiles.rst`` (the choice of ``COMPARE_TILES``),
 ``engine_place_reset_ready.rst`` (the depth ready path), ``mutants.rst`` (the
 mutant runs and their survivors), ``ci_checks.rst`` (the CI flow checks on
-broken inputs) and ``grade_1150.rst`` (the 1.15 GHz grade's trial and runs,
-with a table of its own).
+broken inputs), ``closure.rst`` (the closure of the first layouts, class by
+class) and ``grade_1150.rst`` (the 1.15 GHz grade's trial and runs, with a
+table of its own).

@@ -1,5 +1,5 @@
 # SCAN PORT ECO
-# Reads release 1.0's final engine (start.odb, start.sdc and its extraction
+# Reads the engine's final database (start.odb, start.sdc and its extraction
 # start.spef, copied into this variant's results) and brings the scan runs
 # between the engine's ports and the slices' scan pins within the slice's
 # budgets. Writes 6_1_fill.odb and 6_1_fill.sdc for the flow's final report

@@ -1,11 +1,11 @@
 # LEAKAGE RECOVERY BY THRESHOLD-VOLTAGE SWAP
-# Release 1.2 swaps data-path cells of a routed level to a higher threshold
+# Swaps data-path cells of a routed level to a higher threshold
 # voltage of the same size and footprint, where the timing does not need the
 # fast cell. Nothing is added, removed or moved, and no wire changes: only
 # the master of a cell, between twins whose outlines, pins and blockages are
 # the same (checked below before any swap).
 #
-# Every session starts from release 1.1's final database of the level
+# Every session starts from the level's final database
 # (start.odb in this variant's results), reads one corner's libraries, the
 # level's extraction and one mode's SDC, as the sign-off command does for
 # each corner and mode, and records each cell's slack before any swap. One

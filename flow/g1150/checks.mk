@@ -1,6 +1,6 @@
 # TESTS OF THE 1.15 GHZ GRADE
 # The released CI list on the grade's design files, configurations and
-# build folder. The footprint test belongs to release 1.2's leakage ECO and
+# build folder. The footprint test belongs to the released leakage ECO and
 # stays out. The longest parts come first, so that 'make -j' starts them
 # first.
 TEST_TARGETS ?= slice-ports-1150 engine-bench early slice-bench xsim model-test grade-designs-check grade-lockstep
